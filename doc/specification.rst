@@ -1,0 +1,774 @@
+Specification
+=============
+
+Kafue-RSS is the receive flow-steering and reorder unit of a four-port 200GbE data processing
+unit. It takes the four receive streams from the MAC, hashes each packet's TCP/UDP tuple with
+the Toeplitz hash of receive-side scaling, picks a queue from an indirection table, and hands
+128-bit descriptors to the queue manager. A sender sprays the packets of one flow over all four
+ports, so the block puts each flow's descriptors back in sequence order before they leave. It
+is built on ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with a timing set-up for
+ten years of life at 100 C junction.
+
+What is seen at the pins and registers is defined in the Interface, which is the contract for
+the RTL, the testbench and the models. The bank pipeline is described cycle by cycle in the
+Bank pipeline.
+
+Data flow
+---------
+
+A packet enters one of the four ports as AXI4-Stream beats of 256 bits. The port partition
+registers every beat at its pins. The parser follows the Ethernet header through up to two
+VLAN tags into IPv4 (with options) or IPv6 (without extension headers) and aligns the tuple
+into a 288-bit register. The hash unit folds ``HASH_WIDTH`` tuple bits a cycle into a 32-bit
+accumulator, using the matching 175-bit window of the key (``HASH_WIDTH`` + 31 bits). The key
+sits in core-clock registers with one window selected ahead of each pass, so no multiplexer
+stands in front of the AND-XOR trees. The queue lookup reads the indirection table, and the
+descriptor is written into the port's descriptor FIFO, which the descriptor bypasses when the
+FIFO is empty. Beats after the tuple are accepted and dropped, since the packet body is already
+in the buffer that ``tuser`` names.
+
+At the top, each partition output lands in a register just above the partition. The crossbar
+sends each descriptor to the bank that hash[1:0] selects, through a round-robin arbiter of the
+four ports in front of every bank. The bank reads the flow's set, compares the sequence number
+with the flow's expected number, and then either delivers the descriptor, stages it in a slot
+of the flow's reorder context, or drains staged descriptors behind it. Banks 0 and 1 share
+context store 0 and leave on ``qm0``, and banks 2 and 3 share context store 1 and leave on
+``qm1``. Each output merges its two banks round robin behind four-entry bank output FIFOs.
+
+For example, take a flow whose expected number is 100, sprayed round robin with port 0 late.
+101, 102 and 103 arrive first and are staged in slots 5, 6 and 7 of the flow's context. When
+100 arrives it is delivered, the bank drains 101 to 103 behind it in one run, and the expected
+number becomes 104. A descriptor of the same flow right behind 100 is held before the compare
+until the run has ended, so it meets the expected number 104. The outcome of every case (late, duplicate, beyond the window, full set,
+no free context, new flow, timeout) is given in the Interface, section Flow tracking.
+
+Levels and units
+----------------
+
+The design has two levels. ``rss_port`` is a hardened partition placed four times, and
+``rss_top`` holds the four copies, the banks and the outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 8 50
+
+   * - level
+     - instances
+     - own cells (estimate)
+     - macros
+     - units
+   * - ``rss_port``
+     - ``u_port0`` to ``u_port3``
+     - 22,000
+     - 3
+     - ``rx_parser``, ``toeplitz_hash``, ``queue_lookup``, ``desc_fifo``, ``ring_node``,
+       reset and clock-gate wrappers
+   * - ``rss_top``
+     - one
+     - 17,000
+     - 14
+     - ``bank_xbar``, four ``flow_bank``, two ``context_store``, two ``qm_merge``,
+       ``ring_node``, reset and clock-gate wrappers
+
+The whole block is about 105,000 placed cells and 26 macros. ``HASH_WIDTH`` is a parameter of
+``rss_port`` with the values 96, 144 or 288, and 144 at plan. An IPv6 tuple of 288 bits takes
+288 / ``HASH_WIDTH`` passes and an IPv4 tuple of 96 bits takes one. It moves the partition's
+size more than anything else, so it is set once at the first synthesis to bring ``rss_port``
+nearest 22,000 cells. It is a default in the RTL, never overridden from the top.
+
+Memories
+--------
+
+Every macro is an ASAP7 fakeram view behind a wrapper module. Their Liberty is typical only,
+so every timing figure through a macro is an estimate. The kit's models of the register files
+have the wrong ports, so the project has its own behavioural model of each macro type, written
+from the LEF pins and the Liberty. A model returns X for a read of a word written in the same
+cycle, and read data is X after a cycle without a read, so the testbench catches any design
+that relies on either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 7 12 10 35
+
+   * - use
+     - view
+     - ports
+     - count
+     - level
+     - contents
+   * - indirection table
+     - ``fakeram7_256x32``
+     - 1RW
+     - 1 per partition
+     - ``rss_port``
+     - 512 queue entries of 16 bits, two a word
+   * - descriptor FIFO
+     - ``fakeregfile_128x64``
+     - 1R1W
+     - 2 per partition
+     - ``rss_port``
+     - 128 descriptors, bits [63:0] in one macro and [127:64] in the other
+   * - flow table
+     - ``fakeregfile_128x64``
+     - 1R1W
+     - 2 per bank, 8
+     - ``rss_top``
+     - 512 flows per bank as 256 two-way sets, one set a word
+   * - descriptor slots
+     - ``fakeram_256x128``
+     - 1RW
+     - 1 per bank, 4
+     - ``rss_top``
+     - 16 contexts of 16 slots per bank, one descriptor a word
+   * - reorder contexts
+     - ``fakeregfile_32x46``
+     - 1R1W
+     - 1 per bank pair, 2
+     - ``rss_top``
+     - 16 contexts of each of the pair's two banks
+
+The total is 4 x 3 + 14 = 26 macros. Their addresses and words are laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - address
+     - word
+   * - indirection table
+     - hash[8:1]
+     - entry 2n in [15:0], 2n + 1 in [31:16], half chosen by hash[0]
+   * - flow table
+     - macro hash[9], word hash[8:2]
+     - way 0 in [31:0], way 1 in [63:32], each way written by its own mask
+   * - descriptor slots
+     - {context, sequence[3:0]}
+     - the descriptor as it will leave, bits [121:0]
+   * - reorder contexts
+     - {bank within the pair, context}
+     - see below
+
+.. list-table:: Flow entry, 32 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31]
+     - valid
+   * - [30:21]
+     - tag, hash[19:10]
+   * - [20:5]
+     - expected sequence number
+   * - [4]
+     - context active
+   * - [3:0]
+     - context index
+
+.. list-table:: Context word, 46 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [15:0]
+     - bitmap, bit n set while slot n holds a descriptor
+   * - [23:16]
+     - set of the flow that owns the context
+   * - [24]
+     - way of that flow
+   * - [45:25]
+     - timestamp, the timebase when the present oldest gap became the oldest
+
+The descriptor slots and the context store are never cleared, because a context always starts
+from an allocation and the masks of active contexts reset to 0.
+
+Pipeline and latency
+--------------------
+
+An in-order descriptor leaves at most 18 cycles after the last tuple beat of its packet arrives,
+when nothing else contends for its bank. The plan needs 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - level
+     - step
+   * - 0
+     - pins
+     - last tuple beat at the ``rx`` pins
+   * - 1
+     - ``rss_port``
+     - beat register
+   * - 2
+     - ``rss_port``
+     - tuple aligned
+   * - 3 to 4
+     - ``rss_port``
+     - hash passes (two for IPv6 at ``HASH_WIDTH`` 144)
+   * - 5
+     - ``rss_port``
+     - hash register, table address
+   * - 6
+     - ``rss_port``
+     - table read
+   * - 7
+     - ``rss_port``
+     - descriptor built, FIFO bypass
+   * - 8
+     - ``rss_port``
+     - partition output register
+   * - 9
+     - ``rss_top``
+     - landing register
+   * - 10
+     - ``rss_top``
+     - bank input register after arbitration
+   * - 11
+     - ``rss_top``
+     - flow set read
+   * - 12
+     - ``rss_top``
+     - compare and update
+   * - 13
+     - ``rss_top``
+     - context stage
+   * - 14
+     - ``rss_top``
+     - bank output FIFO
+   * - 15
+     - ``rss_top``
+     - ``qm`` output register, descriptor at the pins
+
+The three spare cycles are kept for retiming fixes, and every stage added later is taken from
+them. The compare and update is one stage with a bypass of the previous two writes to the same
+word, because a 1R1W read of a word written in the same cycle is undefined in both halves. Its
+budget is set out under Risks. The ``latency`` run of the testbench measures the figure.
+
+Throughput
+----------
+
+A minimum frame takes 64 bytes plus 8 of preamble and 12 of inter-frame gap, 84 bytes or 672
+bits on the wire, which is 3.36 ns at 200 Gb/s. At 1.0 GHz a port must therefore take one
+packet every 3.36 cycles. A partition takes one beat a cycle (256 Gb/s, two beats for a
+minimum frame) and hashes one packet every 288 / ``HASH_WIDTH`` cycles, which is 2 at plan and
+3 at the smallest width, so the ports keep up in both cases. At full load the four ports offer
+4 / 3.36 = 1.19 descriptors per cycle to the banks, 0.595 to each bank pair, and each output
+stream takes one descriptor a cycle.
+
+Bank capacity
+~~~~~~~~~~~~~
+
+A bank takes one descriptor or command a cycle, and every staged descriptor costs a second
+cycle when it drains. A gap-fill run costs nothing to start, because its first slot is read in
+the gap filler's own context-stage cycle, and the next descriptor compares in the cycle after
+the run's last slot read. The capacity of one bank is then
+
+    C = 1 / (1 + s + g + r)
+
+descriptors per cycle, where s is the staged share, g the share of gap-fill candidates that
+find their next slot empty (one freeze cycle each), and r the share of descriptors whose
+context read loses to the other bank of the pair or to the forced scan read (one cycle each).
+With g = r = 0 this is the plan's 1 / (1 + s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - staged share s
+     - 0
+     - 0.25
+     - 0.5
+     - 0.75
+   * - C with g = r = 0
+     - 1.00
+     - 0.80
+     - 0.67
+     - 0.57
+
+A flow sprayed round robin with one port late is the planned worst case. Of every four
+descriptors, three are staged and the fourth fills the gap and drains them in one run, so
+s = 0.75, g = 0 and C = 4 / 7 = 0.57. Against the full load of 1.19 that is 48% of all traffic,
+and less once reads are lost, so no single bank can carry half the load of skewed flows. Beyond
+and timeout drains take three and two cycles more than their runs, and they are rare under the
+workload.
+
+Budget per bank pair
+~~~~~~~~~~~~~~~~~~~~
+
+The two banks of a pair share one context store and one output stream. The store has one read
+port and one write port. A descriptor reads its flow's context at most once, in the compare
+stage and only when the flow has a context. A drain run reads nothing, because it keeps the word
+that its trigger read, and it writes the context back once in its decision cycle. Staging writes
+the context once. The scan takes one forced read in 64 cycles and otherwise only free cycles.
+
+The rate r follows from the other bank's load. At the workload's equal split each bank carries
+1.19 / 4 = 0.30 descriptors per cycle, so a context read meets one of the other bank in at most
+0.30 of cycles and loses half of those to the alternation. With the forced scan read, r is at
+most 0.15 + 1/64 = 0.17 (estimate).
+
+.. list-table:: Full load, one port late on every flow
+   :header-rows: 1
+
+   * - resource of a bank pair
+     - capacity per cycle
+     - demand per cycle
+   * - bank cycles, each bank
+     - 1
+     - 0.30 x (1 + 0.75 + 0.17) = 0.57
+   * - context store read port
+     - 1
+     - 0.595 + 1/64 = 0.61
+   * - context store write port
+     - 1
+     - 0.595 at most
+   * - output stream
+     - 1
+     - 0.595
+
+Every resource keeps at least 39% in hand. The store needs the most care. If each drained slot
+passed through the context stage again, four descriptors would make seven reads, 0.595 x 7/4 =
+1.04 per cycle against the port's 1.00 before the scan, and the ports would fall below 200
+Gb/s. Reading once per run would need 5/4 of the load, 0.74 per cycle. The Bank pipeline keeps
+the trigger's word for the run, so the store sees one read per descriptor at most.
+
+Workload
+~~~~~~~~
+
+The ``workload`` run uses 64 flows, 16 in each bank, with no set holding three. The count
+follows from the bank.
+
+- Each bank has 16 contexts. A flow sprayed with one port late keeps a context most of the
+  time, so 16 flows is the most that a bank can order at once without a descriptor leaving
+  with status 5 (no context).
+- With 16 flows in every bank at equal rates, each bank carries a quarter of the load, which is
+  the budget above. With 4 or 8 flows a bank often carries more than the 48% that its capacity
+  allows, and the ports back up.
+- A set holds two flows. A third flow in a set whose two flows both have a context is
+  delivered unordered with status 4, and a third flow that replaces an idle one leaves that
+  flow to be picked up again with status 6. The testbench therefore chooses tuples whose
+  hashes put at most two flows in any set.
+
+Four banks of 16 flows give the 64.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period in ``func``
+     - period in ``shift``
+     - use
+   * - ``clk``
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - core
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - configuration ring, asynchronous to ``clk``
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The only crossings between
+the clocks are in the ring nodes. A ring access waits in a ring-domain holding register and
+crosses to the core by a request and acknowledge handshake through two-flop synchronizers, so
+the configuration registers and the indirection table live in the core domain.
+
+The core clock enters on the west edge at the height of the band's south edge. Its trunk runs
+east on M6 to the centre of the row of partitions and splits in a balanced tree to the four
+partition clock pins on their north edges. The top balances its own flops and macros to the
+partitions' measured insertion. A macro clock pin loads 25 fF, about fifty flop clock pins, so
+every macro has a leaf buffer of its own within a few um of its clock pins (a BUFx12 for each
+pin, or a BUFx24 for a register file's pair), balanced as one more sink of the register tree.
+Clock gates are instances of the ``clock_gate`` wrapper around the ICG cell, with its test
+enable driven by ``scan_en``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low and
+asserted asynchronously at the pins. Each enters one ``reset_sync`` (two plain flops) at each
+level, and every other flop resets synchronously from its output, because ASAP7 has no scan flop
+with an asynchronous reset. After ``rst_n`` is released, each bank clears its flow table by
+writing one word of both its flow macros a cycle, which takes 128 cycles, and the ports accept
+nothing until it ends. The ring carries a ready bit beside its words, the AND of every node's
+synchronized reset, which leaves the block as ``ring_out_ready``. The host sends a word only
+while it is 1.
+What each reset does alone, in mid-traffic, and what the first access after it sees, is given
+in the Interface, section Resets.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``clk``
+     - ``ring_clk``
+     - what is timed
+   * - ``func``
+     - 0
+     - 1.0 GHz
+     - 100 MHz
+     - every path, the port budgets, and a bound on the ring crossings
+   * - ``shift``
+     - 1
+     - 100 MHz
+     - 100 MHz
+     - the scan chains and the clock gates' test enable
+
+Each level has one SDC per mode, arranged by clock and then by interface.
+
+Scan
+----
+
+The design has full scan. Flops are mapped to plain flops at synthesis and swapped to SDFH
+scan flops by a project script after floorplanning, and chains are stitched by location after
+global placement. Each level has eight chains of its own. Chain 7 holds the ``ring_clk`` flops
+and chains 0 to 6 the ``clk`` flops, so no chain changes clock. No chain ends on the first stage
+of a synchronizer. The top joins its own segment of chain k, then that of partitions 0, 1, 2
+and 3 in turn, from ``scan_in[k]`` to ``scan_out[k]``, with a lockup latch (DLLx1) at each
+crossing between levels. SDFH has an inverting output only, so a chain can invert, and the
+scan shift simulation takes each chain's polarity from the netlist.
+
+Long-life set-up
+----------------
+
+A build script derives the set-up from the installed kit and only tightens it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - made of
+   * - late derate, cells
+     - 1.09
+     - 5% OCV and 4% aging
+   * - late derate, macros with a typical view only
+     - 1.14
+     - 10% and 4% aging
+   * - early derate, cells
+     - 0.95
+     - 5% OCV
+   * - early derate, macros
+     - 0.90
+     - 10%
+   * - net derate
+     - 5% early and late
+     -
+   * - maximum transition
+     - 45 ps on clock nets, 90 ps on data nets
+     -
+   * - clock layers
+     - M5 and M6 in a partition, M6 and M7 at the top, for at least 90% of the length of
+       clock nets above the final buffer level
+     -
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - mode
+     - budget outside the block
+   * - ``rx*`` inputs and ``rx*_tready``
+     - ``func``
+     - 400 ps
+   * - ``qm*`` outputs and ``qm*_ready``
+     - ``func``
+     - 500 ps
+   * - ``ring_in``, ``ring_out``, ``ring_out_ready``
+     - ``func``
+     - 4.5 ns against ``ring_clk``
+   * - partition boundary
+     - ``func``
+     - split below
+
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+The partition output register (cycle 8) drives ``desc_data`` and ``desc_valid`` straight to
+the main register of the top's two-entry landing skid (cycle 9), through nothing but the skid's
+input multiplexer.
+``desc_ready`` comes back from the top flop that says the skid entry is empty. Each of these is
+a one-cycle path between two levels, and its 1,000 ps is split as below. The skew term is the
+block's skew limit, since the two registers are on different levels' trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of the cycle
+     - ``desc_data``, ``desc_valid``
+     - ``desc_ready``
+   * - driving level, register clock pin to the boundary pin
+     - 350 ps (partition)
+     - 300 ps (top)
+   * - receiving level, boundary pin to the register, setup included
+     - 520 ps (top)
+     - 570 ps (partition)
+   * - skew between the levels' registers
+     - 100 ps
+     - 100 ps
+   * - setup uncertainty
+     - 30 ps
+     - 30 ps
+
+The descriptor's receiving side gets the larger share because its 130 wires end on registers
+spread along the strip among the crossbar buses. ``desc_ready`` gives the larger share to the
+partition, where it fans out to the load enable of the 128-bit output register and to the FIFO
+read. The partition's SDC keeps its half with an output delay of 620 ps on ``desc_data`` and
+``desc_valid`` and an input delay of 400 ps on ``desc_ready``, both against the mean clock
+arrival at its port registers. The top is timed through the partition's Liberty, and the flat
+timing script checks each path end to end on both netlists with their parasitics.
+
+The ``rx`` pins of the top reach the partition's ``rx_`` pins through the top's port buffers in
+the 6 um strip. The top keeps 100 ps of the 400 ps port budget for them, so the partition's SDC
+sets an input delay of 500 ps on the ``rx_`` inputs and an output delay of 500 ps on
+``rx_tready``. Both levels count from the same beat registers, so no skew term enters.
+
+Each ring node registers its word, so a ring hop is one ``ring_clk`` cycle of 10 ns. The
+partition's SDC sets 5.5 ns of input and output delay on ``ring_in``, ``ring_out``,
+``ring_ready_in`` and ``ring_ready_out``, so each side of a hop stays within 4.5 ns and about
+0.9 ns is left for the channel, skew and uncertainty. This matches the top's pins, where the host
+takes 4.5 ns outside and the top keeps up to 1 ns of route to partition 0. The scan pins take
+the same 5.5 ns in ``shift``, and the lockup latches give the hold margin between levels.
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - limit
+     - plan
+   * - insertion in a partition
+     - 350 ps
+     - 300 ps
+   * - top trunk, block pin to partition clock pin
+     - 240 ps
+     - 200 ps
+   * - insertion, block pin to any flop
+     - 590 ps
+     - 500 ps
+   * - skew in a partition
+     - 80 ps
+     - 50 ps
+   * - skew across the block
+     - 100 ps
+     - 70 ps
+
+The trunk and a partition's tree add up to the block's limit (240 + 350 = 590 ps), so the top's
+own flops and macros are balanced to the partitions' measured insertion and never define it.
+
+Floorplan
+---------
+
+The partition core is sized from the first synthesis at the starting utilization of 52%:
+
+    core area = (standard cells + taps + macros) / 0.52
+
+The macros are one ``fakeram7_256x32`` (8.36 x 42.0 um) and two ``fakeregfile_128x64``
+(8.36 x 33.6 um each), 913 um2 in all. A bottom-up count gives about 2,600 um2 of cells, so the
+core is about (2,600 + 913) / 0.52 = 6,760 um2, or 82 x 82 um. Its aspect ratio is chosen at
+the first floorplan so that the heights below add up.
+
+The four partitions stand in a row in R0 orientation, 6 um above the south edge, with 12 um
+channels between them and 8 um at each end. That strip holds the top's port buffers. The band
+above the partitions holds the top and must be at least 100 um tall, because the 84 um tall slot
+macros (``fakeram_256x128``, 16.72 x 84.0 um) keep their pin edge in the preferred direction and
+are never rotated. At the estimate the die is then:
+
+- width 8 + 4 x 82 + 3 x 12 + 8 = 380 um,
+- height 6 + 82 + 102 = 190 um,
+
+a 2:1 rectangle. The die area becomes a locked goal at RTL freeze.
+
+.. list-table:: Pins of rss_top
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - south
+     - ``rx0_`` to ``rx3_`` in port order from west to east, each below its partition
+   * - north
+     - ``qm0_`` over the west half, ``qm1_`` over the east half
+   * - west
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``,
+       ``ring_out_ready``, ``scan_en``, ``scan_in``, ``scan_out``
+
+.. list-table:: Pins of rss_port
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - south
+     - ``rx_``
+   * - north
+     - ``desc_data``, ``desc_valid``, ``desc_ready``, ``clk``, ``rst_n``, ``port_id``,
+       ``scan_en``
+   * - west
+     - ``ring_in``, ``ring_ready_in``, ``ring_clk``, ``ring_rst_n``, ``scan_in``
+   * - east
+     - ``ring_out``, ``ring_ready_out``, ``scan_out``
+
+Inside a partition the data flows from the south pins to the north pins. The parser and hash
+sit in the south and the middle, and the three macros stand along the north edge with their
+pins facing the logic.
+
+Each bank sits above the partition with its number. Its slot macro and two flow macros stand
+against the north edge with their pin edges facing the bank logic, and each pair's context store
+(6.08 x 16.8 um) sits between its two banks. The landing registers sit in the strip of the band
+below the macros. The crossbar buses run east to west on M6 over the macros, whose obstructions
+stop at M4, and on M4 in the strip. Every partition's 130 wires (descriptor, valid and ready)
+reach all four banks, so any cut between banks carries about 520 of them. The outputs leave
+north on M7 to the ``qm`` pins above their bank pair. The ring and scan chains pass through the
+channels from each partition's east edge to the next one's west edge.
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
+
+Power grid
+~~~~~~~~~~
+
+A partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are the M6
+straps. The top adds M7 straps over the partitions only to stack down from M8 and M9, which
+carry power across the die. The drops of the two levels add, so static IR drop is held to 1.5%
+of the supply in each level and 3% per rail in all. For analysis every SRAM is taken as 1.5 mW, active every cycle,
+which is 4.5 mW in each partition and 21 mW in the top's own 14 macros. The macros have no
+characterized power, so these figures and every drop that rests on them are estimates.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is the base Vt, and it gives the flops and clock buffers. SLVT is used only for timing
+repair and is capped at 25% of the cells at each level.
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - risk
+     - plan
+   * - descriptor buses and clock trunks compete for M6 and M7
+     - buses on M6 over the macros and M4 in the strip, trunk on a reserved M6 and M7 corridor
+       with a double-width rule, judged at the top's global route
+   * - one-cycle compare and update at the 1.14 macro derate
+     - The flow macro's 218 ps clock-to-output is 249 ps derated, which leaves about 720 ps,
+       less the flop's setup, for the word bypass, tag match, way select, 16-bit subtraction
+       and new-entry multiplexer into the flow-table write register. The same output drives
+       the context read request to the context store, whose 57 ps setup leaves about 660 ps.
+       Both figures are estimates and the first paths read at placement. If either fails, the
+       read data is registered and one spare cycle is used.
+   * - RSS key fanout into 32 AND-XOR trees
+     - one key window register for each pass, replicated by the placer's repair, and hash trees
+       placed beside their key bits
+   * - macro clock pins spread the top tree
+     - macro clock pins are taken off the macro tree and hung on the register tree through
+       their own leaf buffers
+   * - context store load of a bank pair under skew
+     - A drain run keeps the context word that its trigger read, so the store sees at most one
+       read per descriptor, and capacity is budgeted per bank pair (see Throughput). The
+       ``workload`` run measures it.
+   * - 18-cycle latency
+     - the cycle budget above, with three spare cycles for added stages
+   * - timing through SRAMs rests on typical-only views
+     - 10% derate on top of the aging derate, and every figure through a macro is reported as
+       an estimate
+
+Verification
+------------
+
+The specification and a Python reference model come before the RTL. The reference model
+follows the Interface and writes the parser and reorder case sets that the testbench reads.
+The testbench is self-checking, is written from the Interface and drives ``rss_top`` at its
+pins only. Its runs are chosen with ``+test=NAME``, and
+all of them together take under 40 s.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - flows sprayed over all four ports with cross-port skew, minimum frames offered as fast
+       as each port takes them, every flow delivered in order. Prints ``FIGURE
+       port_gbps_min``, the slowest port's accepted rate at 84 bytes per frame on the wire,
+       which must be at least 200, and gives the activity for power.
+   * - ``latency``
+     - one packet at a time, prints ``FIGURE latency_max_cycles``, which must be at most 18
+   * - ``parser``
+     - the reference model's parser cases, with every header variant and truncation at many
+       byte positions on all four ports
+   * - ``reorder``
+     - the reference model's directed ordering cases, each in flows of its own, covering every
+       outcome of the Interface, section Flow tracking
+   * - ``timeout``
+     - a lost packet in a fast flow, timeout release of one and of two holes, age counted from
+       the present gap while a skewed flow keeps its context, and gap fillers that arrive as
+       their context ages out
+   * - ``backpressure``
+     - ``qm0_ready`` and ``qm1_ready`` held low for longer than the timeout while flows are
+       staged, with no gap flag
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, a beat and a ring access in the first cycle after the
+       clear, and running flows picked up with status 6
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone in mid-traffic and during an access in flight, and a ring access in
+       the first cycle after ``ring_out_ready`` rises
+   * - ``ring``
+     - every register, reset values, unaddressed words and indirection table access under
+       traffic
+   * - ``random``
+     - random traffic, skew and back-pressure over many flows, some crossing the wrap of the
+       sequence number, with every descriptor leaving once and each flow in the order that
+       the Interface gives
+
+Two Murphi models check the reorder rules before the bank RTL is written, and ``make model``
+runs them outside CI. The message model follows whole descriptors of flows sprayed over two
+ports, with the window, contexts, lost packets and timeout at reduced sizes. The pipeline model follows the bank pipeline cycle by cycle, with two
+flows in one set, the word bypass, the context stage and its bypass, the context store shared
+by two banks with its stall, the slot macro port, and drain and timeout commands. What they
+leave out, and what their writer had to decide, is given in Model checking. Each counterexample
+becomes a directed case of the ``reorder`` or ``timeout`` run.
+
+Sign-off judges function, timing, layout and power at both levels. The project's own scripts
+cover the rest.
+
+.. list-table:: Project checks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what it measures
+   * - scan shift simulation
+     - a pattern flushed through every chain of the final netlist at both levels
+   * - four-state reset check
+     - a short Icarus simulation in which no control output is unknown after reset
+   * - flat timing
+     - both netlists linked with the extracted parasitics of each partition copy, every corner,
+       paths across the partition boundary included
+   * - clock insertion and skew
+     - insertion and skew per level and flat against the clock tree limits
+   * - trunk layers
+     - share of clock trunk length on M5 and M6 in a partition and M6 and M7 at the top
+   * - SLVT share
+     - SLVT cells against 25% at each level
+   * - floorplan and scan
+     - starting utilization, keep-outs, pin sides, macro orientation, chains and routing layers
+       of the placed design, in CI
+
+None of these has run on the design yet. Every measured figure (cells, area, slack, insertion,
+skew, drop, latency and port rate) is planned and will come from those runs.
