@@ -229,8 +229,12 @@ The tuple is the Toeplitz input, in this byte order:
      - 0
 
 A packet is truncated when ``tlast`` comes before the last byte that its class needs, with
-``tkeep`` taken into account. A truncated packet gets hash 0, layer types 0 and the truncated
-bit, and is otherwise handled like any other packet, including ordering.
+``tkeep`` taken into account. A truncated packet gets hash 0, layer types 0, fragment bit 0 and
+the truncated bit. Its VLAN field counts the tags whose two TPID bytes arrived. It is otherwise
+handled like any other packet, including ordering.
+
+A fragment has layer 4 type 0, since its ports are not hashed. A packet with a third tag is
+non-IP with a VLAN field of 2. The IP version nibble and the IPv4 total length are not checked.
 
 Hash and queue
 ~~~~~~~~~~~~~~
@@ -381,7 +385,9 @@ A descriptor whose flow is not in its set is a miss.
 - If both ways have a context, the descriptor is delivered at once with status 4 and the
   table is not changed.
 
-Entries are never aged out otherwise, and a core reset clears every entry.
+Entries are never aged out otherwise, and a core reset clears every entry. The gap bit is set
+only on a status 3 descriptor and on the first descriptor released after each hole, so
+statuses 5 and 6 do not carry it even though they skip numbers.
 
 Contexts and timeout
 ~~~~~~~~~~~~~~~~~~~~
@@ -460,7 +466,7 @@ Port node registers
      - NONIP
      - RO
      - 0
-     - non-IP packets accepted
+     - non-IP packets accepted that are not truncated
    * - 0x400 to 0x4FF
      - TABLE
      - RW
@@ -535,7 +541,9 @@ Top node registers
      - 0
      - descriptors released by the timeout scan
 
-Counters count over all four banks, modulo 2^32. Writes to read-only registers are ignored.
+Counters count over all four banks, modulo 2^32. IN_ORDER counts released descriptors as
+well, and TIMEOUTS counts every descriptor of a timeout run. Status 6 has no counter. Writes to
+read-only registers are ignored.
 
 Resets
 ------

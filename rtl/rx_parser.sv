@@ -351,6 +351,12 @@ module rx_parser (
   assign complete        = early_done | late_done;
   assign truncated       = early_done ? early_truncated : late_truncated;
 
+  // A tag counts on a truncated frame only if both of its TPID bytes arrived
+  logic [1:0] present_tags;
+
+  assign present_tags = (first_was_last & (first_last_lane < 5'd13)) ? 2'd0
+                      : ((first_was_last & (first_last_lane < 5'd17) & header_tags[1]) ? 2'd1 : header_tags);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending         <= 1'b0;
@@ -517,7 +523,7 @@ module rx_parser (
       word_enable  <= truncated ? 9'd0 : header_words;
       tuple_multi  <= header_ipv6 & ~truncated;
       if (truncated) begin
-        tuple_fields <= {1'b1, 7'd0, header_user};
+        tuple_fields <= {1'b1, 1'b0, present_tags, 4'd0, header_user};
       end else begin
         tuple_fields <= {1'b0, header_fragment, header_tags, header_layer4, header_layer3, header_user};
       end
