@@ -381,7 +381,9 @@ A descriptor whose flow is not in its set is a miss.
   S + 1. This is how flows that were running before a core reset are picked up again.
 - If both ways are taken and at least one has no context, that flow is replaced and the new
   flow takes its way as above. When both could be replaced, the bank alternates between
-  way 0 and way 1 from one replacement to the next.
+  way 0 and way 1 from one such replacement to the next, starting with way 0 after a core
+  reset. A replacement where only one way could be replaced leaves the alternation as it is.
+  A new flow that finds both ways empty takes way 0.
 - If both ways have a context, the descriptor is delivered at once with status 4 and the
   table is not changed.
 
@@ -409,8 +411,9 @@ after its age passes the limit.
 The limit is the register TIMEOUT of the top node. Its legal range is 2,048 to 1,048,575
 timebase cycles, and it resets to 4,096. The smallest legal value exceeds the time the banks
 take to empty a full 128-entry port FIFO. Each of the four ports gets at least every fourth turn
-of a bank's arbiter, and a turn costs at most about two bank cycles once staging, drains and
-context-store stalls are counted, so a full FIFO empties in about 1,000 cycles. A smaller value
+of a bank's arbiter, and a turn costs at most about three bank cycles once staging, drains,
+same-set holds and context-store stalls are counted, so a full FIFO empties in about 1,540
+cycles. A smaller value
 gives false gap flags under load. Timestamps are 21 bits wide, so every legal value is far from
 their wrap.
 
@@ -581,7 +584,7 @@ Resources shared in one cycle
        write of its word gets the old or the new entry.
    * - bank arbiter
      - round robin over the four ports, so a waiting port is served within four turns. A drain
-       run holds the arbiter until it ends.
+       run keeps its place, and a descriptor taken during the run is handled after it.
    * - flow set
      - descriptors of one set are handled in arbiter order, each seeing the state that the one
        before it left, including a drain run.

@@ -1,0 +1,140 @@
+# Implementation flow of rss_port and rss_top: make STAGE LEVEL=rss_port|rss_top
+#
+# Each stage runs again only when the content of its inputs has changed: its stamp under
+# build/LEVEL/hash holds a hash of those inputs and is rewritten only when the hash differs.
+
+LEVEL ?= rss_port
+OPENROAD ?= openroad
+YOSYS ?= yosys
+PYTHON_EXE ?= python3
+THREADS := 6
+
+BUILD := build/$(LEVEL)
+LOGS := $(BUILD)/logs
+HASH := $(BUILD)/hash
+REPORTS := $(BUILD)/reports
+export LEVEL
+export YOSYS_MAX_THREADS := 1
+
+RUN_OPENROAD := $(OPENROAD) -no_init -exit -threads $(THREADS)
+FLOW_LOAD := flow/config.tcl flow/load.tcl build/setup/longlife.tcl
+RTL_DIR ?= rtl
+export RTL_DIR
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC := constraints/$(LEVEL).func.sdc
+LONGLIFE := build/setup/longlife.tcl
+PORT_LEF := build/rss_port/abstract/rss_port.lef
+PORT_LIB := build/rss_port/abstract/rss_port_SS.lib
+LEVEL_VIEWS := $(if $(filter rss_top,$(LEVEL)),$(PORT_LEF))
+LEVEL_TIMING := $(if $(filter rss_top,$(LEVEL)),$(PORT_LIB))
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE setup synth floorplan pdn scan place groute abstract pictures check-place check-floorplan \
+  ci-place hash-width-counts
+
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,LOG,COMMAND)
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(LEVEL): $(1) (log $(LOGS)/$(1).log)"
+	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -25 $(LOGS)/$(1).log; exit 1; }; \
+	  echo "$(LEVEL): $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Long-life set-up from the installed kit
+build/setup/hash: flow/longlife.tcl FORCE
+	$(stamp)
+$(LONGLIFE): build/setup/hash
+	@mkdir -p build/setup
+	tclsh flow/longlife.tcl build/setup > build/setup/longlife.log 2>&1 || { cat build/setup/longlife.log; exit 1; }
+setup: $(LONGLIFE)
+
+# Synthesis
+$(HASH)/1_synth: $(RTL) flow/synth.tcl flow/config.tcl $(LONGLIFE) FORCE
+	$(stamp)
+$(BUILD)/1_synth.v: $(HASH)/1_synth
+	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl)
+synth: $(BUILD)/1_synth.v
+
+# Floorplan, power grid and scan swap
+$(HASH)/2_floorplan: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_LOAD) $(LEVEL_VIEWS) FORCE
+	$(stamp)
+$(BUILD)/2_floorplan.odb: $(HASH)/2_floorplan
+	$(call run,2_floorplan,$(RUN_OPENROAD) flow/floorplan.tcl)
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(HASH)/3_pdn: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_LOAD) FORCE
+	$(stamp)
+$(BUILD)/3_pdn.odb: $(HASH)/3_pdn
+	$(call run,3_pdn,$(RUN_OPENROAD) flow/pdn.tcl)
+pdn: $(BUILD)/3_pdn.odb
+
+$(HASH)/4_scan: $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_LOAD) FORCE
+	$(stamp)
+$(BUILD)/4_scan.odb: $(HASH)/4_scan
+	$(call run,4_scan,$(RUN_OPENROAD) flow/scan.tcl)
+scan: $(BUILD)/4_scan.odb
+
+# Placement
+$(HASH)/5_place: $(BUILD)/4_scan.odb flow/place.tcl $(FLOW_LOAD) $(SDC) $(LONGLIFE) $(LEVEL_TIMING) FORCE
+	$(stamp)
+$(BUILD)/5_place.odb: $(HASH)/5_place
+	$(call run,5_place,$(RUN_OPENROAD) flow/place.tcl)
+	$(call run,5_place_picture,$(PYTHON_EXE) flow/picture.py $(BUILD)/5_place.def $(REPORTS)/5_place.png \
+	  $(addprefix --lef ,$(shell cat $(BUILD)/views.txt)))
+place: $(BUILD)/5_place.odb
+
+# Global route, to judge the floorplan
+$(HASH)/6_groute: $(BUILD)/5_place.odb flow/groute.tcl $(FLOW_LOAD) FORCE
+	$(stamp)
+$(BUILD)/6_groute.odb: $(HASH)/6_groute
+	$(call run,6_groute,$(RUN_OPENROAD) flow/groute.tcl)
+	$(call run,6_groute_picture,$(PYTHON_EXE) flow/picture.py $(BUILD)/6_groute.def $(REPORTS)/6_groute.png \
+	  --congestion $(REPORTS)/6_groute.gcells.csv $(addprefix --lef ,$(shell cat $(BUILD)/views.txt)))
+groute: $(BUILD)/6_groute.odb
+
+# Abstract of the placed partition for the top: LEF, and a timing model at SS in its own session
+$(HASH)/abstract: $(BUILD)/5_place.odb flow/abstract.tcl $(FLOW_LOAD) $(SDC) $(LONGLIFE) FORCE
+	$(stamp)
+$(BUILD)/abstract/$(LEVEL).lef: $(HASH)/abstract
+	$(call run,abstract_lef,ABSTRACT_VIEW=lef $(RUN_OPENROAD) flow/abstract.tcl)
+	$(call run,abstract_SS,ABSTRACT_VIEW=SS $(RUN_OPENROAD) flow/abstract.tcl)
+abstract: $(BUILD)/abstract/$(LEVEL).lef
+
+ifeq ($(LEVEL),rss_top)
+$(PORT_LEF) $(PORT_LIB) &: FORCE
+	@$(MAKE) --no-print-directory LEVEL=rss_port abstract
+endif
+
+# Checks of the placed design against the floorplan, scan and CI rules
+check-place: $(BUILD)/5_place.odb
+	$(call run,check_place,$(RUN_OPENROAD) flow/check_place.tcl)
+	@cat $(REPORTS)/check_place.rpt
+
+check-floorplan:
+	$(call run,check_floorplan,$(RUN_OPENROAD) flow/check_floorplan.tcl)
+	@cat build/rss_port/reports/check_floorplan.rpt
+
+ci-place:
+	@$(MAKE) --no-print-directory LEVEL=rss_port place check-place check-floorplan
+
+# Cell counts at each accepted hash width, from copies of the RTL with another default
+HASH_WIDTHS := 96 144 288
+hash-width-counts:
+	@for width in $(HASH_WIDTHS); do \
+	  dir=build/rss_port/hash_width/$$width; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  cp rtl/*.sv $$dir/rtl/; \
+	  sed -i -E "s/(HASH_WIDTH\s*=\s*)[0-9]+/\1$$width/" $$dir/rtl/*.sv; \
+	  LEVEL=rss_port RTL_DIR=$$dir/rtl SYNTH_OUT=$$dir $(YOSYS) -c flow/synth.tcl > $$dir/synth.log 2>&1 \
+	    || { tail -20 $$dir/synth.log; exit 1; }; \
+	done
+	@for width in $(HASH_WIDTHS); do \
+	  printf "HASH_WIDTH %-4s " $$width; \
+	  awk '/cells_without_buffers_ties|cells_total|std_cell_area/ {printf "%s %s  ", $$1, $$2} END {print ""}' \
+	    build/rss_port/hash_width/$$width/1_synth.cells.rpt; \
+	done
