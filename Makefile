@@ -30,7 +30,7 @@ LEVEL_TIMING := $(if $(filter rss_top,$(LEVEL)),$(PORT_LIB))
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE setup synth floorplan pdn scan place groute abstract pictures check-place check-floorplan \
-  ci-place hash-width-counts
+  ci-place hash-width-counts ci ci-model ci-function ci-early reset-xcheck model
 
 define stamp
 	@mkdir -p $(@D)
@@ -104,6 +104,8 @@ $(HASH)/abstract: $(BUILD)/5_place.odb flow/abstract.tcl $(FLOW_LOAD) $(SDC) $(L
 $(BUILD)/abstract/$(LEVEL).lef: $(HASH)/abstract
 	$(call run,abstract_lef,ABSTRACT_VIEW=lef $(RUN_OPENROAD) flow/abstract.tcl)
 	$(call run,abstract_SS,ABSTRACT_VIEW=SS $(RUN_OPENROAD) flow/abstract.tcl)
+	$(call run,abstract_TT,ABSTRACT_VIEW=TT $(RUN_OPENROAD) flow/abstract.tcl)
+	$(call run,abstract_FF,ABSTRACT_VIEW=FF $(RUN_OPENROAD) flow/abstract.tcl)
 abstract: $(BUILD)/abstract/$(LEVEL).lef
 
 ifeq ($(LEVEL),rss_top)
@@ -138,3 +140,36 @@ hash-width-counts:
 	  awk '/cells_without_buffers_ties|cells_total|std_cell_area/ {printf "%s %s  ", $$1, $$2} END {print ""}' \
 	    build/rss_port/hash_width/$$width/1_synth.cells.rpt; \
 	done
+
+# Landing checks, the test command of the README
+SIGNOFF_FUNCTION := lock,design,bench,mutants
+
+ci: ci-model ci-function ci-place ci-early reset-xcheck
+
+ci-model:
+	python3 -m pytest -q model/test_rss_model.py
+
+# Both levels side by side, seven cores each
+ci-function:
+	@mkdir -p build/signoff
+	signoff run signoff/rss_port.toml --only $(SIGNOFF_FUNCTION) -j 7 --out build/signoff/ci_rss_port \
+	  > build/signoff/ci_rss_port.log 2>&1 & port=$$!; \
+	signoff run signoff/rss_top.toml --only $(SIGNOFF_FUNCTION) -j 7 --out build/signoff/ci_rss_top \
+	  > build/signoff/ci_rss_top.log 2>&1; top=$$?; \
+	wait $$port; port=$$?; \
+	cat build/signoff/ci_rss_port.log build/signoff/ci_rss_top.log; \
+	test $$port -eq 0 -a $$top -eq 0
+
+# Constraints and taps before routing: the placed partition, and the synthesized top
+ci-early: ci-place
+	@$(MAKE) --no-print-directory LEVEL=rss_port abstract
+	@$(MAKE) --no-print-directory LEVEL=rss_top synth
+	signoff run signoff/rss_port.toml --early build/rss_port/5_place.odb -j 8 --out build/signoff/early_rss_port
+	signoff run signoff/rss_top.toml --early build/rss_top/1_synth.v -j 8 --out build/signoff/early_rss_top
+
+reset-xcheck:
+	flow/reset_xcheck
+
+# Murphi models of the reorder rules, outside CI
+model:
+	model/murphi/run.sh

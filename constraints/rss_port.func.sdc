@@ -74,9 +74,10 @@ set_output_delay {*}$ring -max 5500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Partition number
-# port_id is tied at the top, so it settles long before any clock edge and takes no outside
-# delay. It is timed against clk, which also bounds its compare in the ring node to a core cycle.
-set_input_delay {*}$core -max 0 [get_ports {port_id[*]}]
+# port_id is tied at the top, so it settles long before any clock edge and takes only a token
+# 10 ps outside. It is timed against clk, which also bounds its compare in the ring node to a
+# core cycle.
+set_input_delay {*}$core -max 10 [get_ports {port_id[*]}]
 set_input_delay {*}$core -min 0 [get_ports {port_id[*]}]
 
 # Scan

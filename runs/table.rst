@@ -1,0 +1,62 @@
+Runs
+====
+
+One row for each run that reached a stage worth keeping. Slack is at the SS corner in ``func``
+with the long-life derates and 30 ps setup uncertainty, with ideal clocks before the clock
+tree, and ``scan_en`` held at 0 as sign-off times functional mode. Figures through the SRAMs rest
+on their typical-only views and are estimates. Hold, DRC and final area come with routing and
+are not reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis, RTL of 512e89e
+     - rss_port
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,547
+     - First synthesis
+   * - first placement, top RTL before 2f3a46a (never committed)
+     - rss_top
+     - placement
+     - -328.7
+     - -263,799
+     - not run
+     -
+     -
+     - 6,202
+     - Compare stage of the banks
+   * - second placement, RTL of 2f3a46a
+     - rss_top
+     - global route
+     - +60.6
+     - 0
+     - not run
+     - 0
+     - not run
+     - 7,288
+     - Compare stage of the banks
+   * - placement, flow of eeb248b
+     - rss_port
+     - placement
+     - +71.1
+     - 0
+     - not run
+     -
+     - not run
+     - 2,990
+     - Placement of both levels

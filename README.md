@@ -1,0 +1,85 @@
+# Kafue-RSS
+
+Kafue-RSS is the receive flow-steering and reorder unit of a four-port 200GbE data processing
+unit. Each port partition (`rss_port`, placed four times) parses the IPv4 or IPv6 TCP/UDP tuple of
+every packet, computes its 32-bit Toeplitz hash with a programmable 40-byte key and looks up its
+queue in a 512-entry indirection table. The top (`rss_top`) sends each descriptor to one of four
+flow-tracker banks, which deliver packets in sequence order per flow, stage early ones within a
+16-packet window and release them when the gap fills or on a timeout. It is implemented on ASAP7
+for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros and about 143,000
+placed instances with taps (four partitions of 21,767 and a top of 55,948 after placement).
+
+![rss_top after placement](runs/rss_top_place.png)
+
+The design is **not signed off**. Both levels are synthesized at full size and placed on their
+designed floorplans with timing met at placement. Clock trees, routing, GDS and the whole
+sign-off run are not done yet.
+
+## Targets
+
+Figures are from the runs named, on the commits the runs table gives. Timing through the SRAMs
+rests on typical-only views with a 10% derate and is an estimate.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock | 1.0 GHz at SS with the long-life derates | `rss_port` +71.1 ps, `rss_top` +60.6 ps worst slack in `func` after placement, ideal clocks | placement (runs table) |
+| latency, last tuple beat to descriptor | at most 18 cycles | 16 cycles | bench `latency` |
+| minimum frames on every port | at least 200 Gb/s | 335 Gb/s (slowest port) | bench `workload` |
+| partition size | about 22,000 cells | 18,739 synthesized, 21,767 placed instances | first synthesis, placement |
+| top size | about 17,000 cells | 37,757 synthesized | first synthesis |
+| partition starting utilization | 52% | 52.0% | floorplan check |
+| outline | 2:1, partitions in a row on the south edge | 405.9 x 202.9 um, 2.000 | floorplan check |
+| SLVT share | at most 25% per level | 0.5% and 0.0% after placement | placement |
+| top global route | no overflow | 0 on M2 to M7 | placement |
+| clock insertion and skew | 350 ps / 80 ps in a partition, 590 ps / 100 ps across the block | not measured yet | |
+| clock trunk on M5-M6 / M6-M7 | at least 90% of length | not measured yet | |
+| static IR drop | 1.5% per level | not measured yet | |
+| sign-off | SIGNOFF PASS at both levels | not run in full | |
+
+## What is closed and what is open
+
+Closed at this commit: the interface and specification, the Python reference model and its
+generated cases, the RTL of both levels, the self-checking bench (ten runs, all passing on the
+RTL), the constraints of both levels and modes, the long-life set-up script, and the flow through
+placement with the floorplan, power grid and scan flop swap.
+
+Open:
+
+- Scan chain stitching, clock trees, routing, GDS and hand-off views.
+- The whole sign-off run at both levels, the flat timing, insertion, skew, trunk-layer and IR drop
+  scripts.
+- Mutant check of the bench (see `signoff/pending`).
+- Murphi models of the reorder rules (`make model`).
+
+`signoff/pending` lists every known miss with its figure.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off, together with Yosys
+(with `read_slang`), OpenROAD, OpenSTA, Verilator 5, Icarus Verilog, KLayout with its Python
+module, Python 3 with pytest, and rumur for `make model`. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`, and nothing of it is copied into the repository.
+
+## Test command
+
+    make ci
+
+This runs the reference model's self-tests, `signoff run --only lock,design,bench,mutants` at both
+levels, the flow of `rss_port` through placement with its floorplan and placement checks,
+`signoff run --early` at both levels, and the four-state reset check. `.ci/run` installs what it
+needs and calls it.
+
+## Building
+
+    make place LEVEL=rss_port     # synthesis, floorplan, power grid, scan swap, placement
+    make groute LEVEL=rss_top     # the top, with an abstract of the placed partition
+    make model                    # Murphi models
+
+Each stage writes a checkpoint under `build/LEVEL/` and runs again only when the content of its
+inputs changes.
+
+## Documents
+
+The specification, interface, bank pipeline, design review and integration notes are in `doc/`.
+`runs/` holds the runs table, a record of each run that decided something, and the layout
+pictures.
