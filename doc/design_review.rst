@@ -28,8 +28,10 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
        undefined when either half is written in that cycle. The other way's flow was written
        back corrupt, about once in 1,700 descriptors at full load.
      - high
-     - The bypass matches on macro and word address and holds the whole 64-bit word of each of
-       the previous two writes.
+     - The flow macro's read data is registered into a set word. When the write made at the
+       edge of the read is to the same set (macro and word), the set word takes that write's
+       whole 64-bit word instead, and every later write to the set is forwarded into it while
+       the item waits (Bank pipeline, Set word).
      - ``reorder`` (the two ways of one word one and two cycles apart), SRAM models that return
        X on a colliding read, pipeline model
    * - R3
@@ -37,33 +39,41 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
        overwrote its slot and the first one was never delivered, and a gap fill followed by the
        flow's next descriptor made two slot accesses in one cycle.
      - high
-     - A context stage after the compare stage reads the context, bypasses writes in flight,
-       tests the bitmap and only then writes a slot. Latency becomes 15 of 18 cycles.
+     - A context stage after the compare reads the context, bypasses writes in flight, tests
+       the bitmap and only then writes a slot. Latency became 15 of 18 cycles, and 16 once the
+       compare was split into two stages (Bank pipeline, Stages).
      - ``reorder`` (duplicate of a staged descriptor, gap fill with the next descriptor one
-       cycle behind), ``latency``
+       cycle behind), ``latency`` (16 cycles measured)
    * - R4
      - Drains and timeouts wrote the flow entry outside the pipeline. A late gap filler already
        past its flow read was written back after a timeout drain and revived a context that
        another flow now held.
      - high
-     - The compare stage's write register is the only write path of the flow table. A drain
-       commits through it while the front of the pipeline is frozen, a timeout enters at the
-       bank input as a command, and the slot macro belongs to a drain until its run ends.
+     - The flow table is written only inside the bank pipeline, by CB and by a drain run's
+       commit at the run's start, never both at one edge. A timeout enters at the bank input
+       as a command, an item of the same set waits before the compare while a write to its
+       set is due (the same-set hold), and the slot macro belongs to a drain until its run
+       ends (Bank pipeline, Hazards and Drain runs).
      - ``timeout`` (gap fillers that arrive as their context ages out), message model,
        pipeline model
    * - R5
      - With ``qm0_ready`` low for 1,500 cycles and a 1,000-cycle timeout, a flow drained with a
        gap flag while its missing packet waited in a port FIFO.
      - high
-     - The timebase stops while any bank output FIFO is full, and the smallest legal timeout
-       (2,048 cycles) is about twice the time that a full 128-entry port FIFO takes to empty.
+     - The timebase stops while any bank output FIFO is full. TIMEOUT takes 2,048 to 1,048,575
+       timebase cycles and resets to 4,096, and its smallest legal value exceeds the about
+       1,540 cycles that the banks take to empty a full 128-entry port FIFO (Interface,
+       Contexts and timeout).
      - ``backpressure``
    * - R6
      - Both banks of a pair needed the one write port of their context store in the same cycle,
        and the scan needed the read port. One access was lost about once in 45 cycles per pair.
      - medium
-     - Each context store has an arbiter on both ports, and the losing bank holds its context
-       stage for a cycle. The scan takes free cycles and one forced read in 64.
+     - Each context store has an arbiter on both ports. A context read is requested from CA,
+       and an item whose read loses retries from CB and waits there until its word arrives. A
+       context write waits in its bank's write register, and the context stage waits only
+       while that register is still full. The scan takes free cycles and one forced read in 64
+       (Bank pipeline, Context stage).
      - ``reorder`` (both banks of a pair staging in one cycle), pipeline model with the shared
        store and its stall
    * - R7
@@ -71,9 +81,11 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
        one port late gives 0.57 descriptors per cycle in its bank against 1.19 offered, and with
        4 or 8 flows a bank often carried more than 48% of the traffic.
      - high
-     - Bank capacity is stated as 1/(1 + staged share), less the freeze and lost-read cycles,
-       and the workload uses 64 flows, 16 in each bank, with no set holding three.
-     - ``workload`` (``port_gbps_min`` of at least 200)
+     - Bank capacity is stated as 1/(1 + s + r + h), with the staged share s, the lost
+       context reads r and the same-set holds h, and the workload uses 64 flows, 16 in each
+       bank, with no set holding three (Specification, Throughput).
+     - ``workload`` (``port_gbps_min`` of at least 200, 335 measured with about 36% of
+       descriptors staged)
    * - R8
      - Each level synchronized ``ring_rst_n`` on its own, so a write in the first ring cycle
        after reset reached a node still in reset and never returned.
@@ -94,16 +106,18 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
        macros had 546 usable M4 and M6 tracks for about 524 crossbar wires before the clock
        corridor.
      - high
-     - The crossbar runs on M6 over the macros, whose obstructions stop at M4, and on M4 in the
-       strip. The outline is restated so that the heights add up.
-     - top global route with no overflow, congestion map in runs/
+     - The crossbar may cross the macros above M4, where their obstructions stop, as well as
+       the strip below them. The outline is restated so that the heights add up, and it was
+       built as 405.888 x 202.944 um with a band of 108.2 um (Specification, Floorplan).
+     - top global route at first placement, no overflow on M2 to M7, congestion map in the
+       run record Placement of both levels
    * - R11
      - About 2,560 um2 of cells and 913 um2 of macros in a 9,000 um2 partition core start at
        39%, not 52%.
      - medium
-     - The core is sized from the first synthesis as (cells + taps + macros) / 0.52, about
-       82 x 82 um.
-     - starting utilization check of the CI floorplan script
+     - The core is sized from the first synthesis as (cells + taps + macros) / 0.52, which
+       gave 84.24 x 84.24 um.
+     - starting utilization check of the CI floorplan script, 52.0% at first placement
    * - R12
      - A macro clock pin loads 25 fF. On a BUFx12 leaf of 20 flops the clock transition reached
        52 ps with one macro pin and 78 ps with a register file's pair, against 45 ps.
@@ -115,8 +129,10 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
      - The compare and update budget used the macro's underated 218 ps, which is 249 ps at the
        1.14 derate and leaves about 670 ps for the logic.
      - low
-     - Corrected in the plan.
-     - placed timing report of the compare path at the slow corner in runs/
+     - Corrected in the plan. The one-stage compare still missed timing at placement and was
+       split into CA and CB (run record Compare stage of the banks).
+     - placed timing at SS, no path through the banks within 115 ps of failing at first
+       placement (estimate)
    * - R14
      - The plan had the project write Liberty for both register files, but the kit ships
        typical-only Liberty for them with pins that match their LEF.
@@ -157,10 +173,12 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
        Later 118 onwards wait for a timeout and carry a false gap flag.
      - high
      - A drain run caused by a descriptor completes before the next descriptor is handled
-       (Interface, Flow tracking), so 117 meets the expected number 104 and is staged. The
-       followers are held back until the drain has passed (Bank pipeline).
-     - ``reorder`` (gap fill followed at once by the flow's next descriptor, both one to be
-       delivered and one to be staged), pipeline model
+       (Interface, Flow tracking), so 117 meets the expected number 104 and is staged. The run
+       commits 104 at its start, and 117 waits before the compare while that commit is due
+       (Bank pipeline, Hazards).
+     - ``reorder`` (gap fill followed at once by the flow's next descriptor, which meets the
+       same-set hold, both one to be delivered and one to be staged), ``timeout`` (100 filling
+       a gap with 117 one cycle behind), pipeline model
    * - S4
      - The age of a context was undefined. Counted from allocation, a healthy flow with one port
        eight packets behind never empties its context, so every timeout period its staged
@@ -169,8 +187,8 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
      - Age counts from the moment the present oldest gap became the oldest. The timestamp is
        written at allocation and again whenever the expected number moves while descriptors
        stay staged (Interface, Contexts and timeout).
-     - ``timeout`` (skewed flow that keeps its context for several timeout periods with no
-       timeout release), message model
+     - ``timeout`` (age since the present gap: a skewed flow keeps its context for several
+       timeout periods with no timeout release), message model
    * - S5
      - The first expected number of a new flow was undefined. Learnt from the first arrival,
        packet 1 of a new flow leaves before a late 0. Started at 0, a flow running before a core
@@ -179,8 +197,9 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
      - Senders number each flow from 0. A miss with a number from 0 to 16 starts at 0 and is
        handled normally, and one above 16 leaves with status 6 and the expected number set past
        it (Interface, Flow tracking).
-     - ``reorder`` (new flows whose first numbers arrive out of order, new flows starting
-       above 16), ``core_reset`` (running flows picked up with status 6)
+     - ``reorder`` (new flows whose first numbers arrive out of order, 1 before 0 among them,
+       and new flows starting above 16), ``core_reset`` (running flows picked up with status
+       6)
    * - S6
      - The two banks of a pair share one context store. With one port late, four packets make
        seven context reads, and at the pair's full load of 0.595 packets per cycle that is 1.04
@@ -188,6 +207,7 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
      - high
      - A drain run keeps the context word that its trigger read and writes it back once, so
        the store sees at most one read per descriptor, 0.61 per cycle with the scan (Bank
-       pipeline, Drain runs). Capacity is budgeted per bank pair with the freeze and lost-read
-       cycles (Specification, Throughput).
-     - ``workload`` (``port_gbps_min`` of at least 200)
+       pipeline, Drain runs). Capacity is budgeted per bank pair with the staged share, lost
+       context reads and same-set holds (Specification, Throughput).
+     - ``workload`` (335 Gb/s on the slowest port with about 36% of descriptors staged,
+       against at least 200)

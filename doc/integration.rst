@@ -2,11 +2,11 @@ Integration notes
 =================
 
 ``rss_top`` is the receive flow-steering and reorder unit of the four-port 200GbE data
-processing unit. It is one hard block on ASAP7 of about 380 x 190 um, with four copies of the
-``rss_port`` partition along its south edge and the flow-tracker banks above them. It takes the
-four receive streams from the MAC and hands two descriptor streams to the queue manager, in
-sequence order within each flow. What is seen at the pins is defined in the Interface, and
-sizes and timing are derived in the Specification.
+processing unit. It is one hard block on ASAP7 of 405.888 x 202.944 um (first placement), with
+four copies of the ``rss_port`` partition along its south edge and the flow-tracker banks above
+them. It takes the four receive streams from the MAC and hands two descriptor streams to the
+queue manager, in sequence order within each flow. What is seen at the pins is defined in the
+Interface, and sizes and timing are derived in the Specification.
 
 Pins
 ----
@@ -32,9 +32,11 @@ Pins
        ``scan_out[7:0]``
      - clock and reset control, configuration host, test controller
 
-The core clock pin sits on the west edge at the height of the band's south edge, about 88 um
-above the south edge of the block. Signals route on M1 to M7 inside the outline, and M8 and M9
-carry the block's power straps, which the chip grid joins.
+The core clock pin sits on the west edge at the height of the band's south edge, 94.7 um above
+the south edge of the block. The ring and scan inputs sit lower on the west edge, in line with
+partition 0's own pins, and the other west pins above the clock pin. Signals route on M1 to M7
+inside the outline. M8 and M9 carry the block's power mesh, and its M9 straps are the supply
+pins that the chip grid joins.
 
 Clocks and port timing
 ----------------------
@@ -58,27 +60,49 @@ Clocks and port timing
 The MAC and the queue manager balance their clock trees to this block. The insertion delay
 from the ``clk`` pin to any flop of the block stays within 590 ps (500 ps at plan), of which the
 top's trunk takes up to 240 ps and a partition's own tree up to 350 ps. Skew across the block
-stays within 100 ps. The port budgets below count from the mean clock arrival at the block's
+stays within 100 ps. The clock tree is not built yet, so the insertion to balance against is
+still to be measured. The port budgets below count from the mean clock arrival at the block's
 port registers, so the neighbour's launching or capturing flop should be clocked at that mean
 arrival.
 
 .. list-table::
    :header-rows: 1
+   :widths: 50 25 25
 
    * - pins
-     - budget outside the block
+     - ``func``
+     - ``shift``
    * - ``rx*_tdata``, ``rx*_tkeep``, ``rx*_tuser``, ``rx*_tvalid``, ``rx*_tlast``
      - input delay 400 ps
+     - input delay 4.5 ns
    * - ``rx*_tready``
      - output delay 400 ps
+     - output delay 4.5 ns
    * - ``qm*_desc``, ``qm*_valid``
      - output delay 500 ps
+     - output delay 4.5 ns
    * - ``qm*_ready``
      - input delay 500 ps
-   * - ``ring_in``, ``ring_out``, ``ring_out_ready``
+     - input delay 4.5 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 400 ps
+     - 4.5 ns
+   * - ``ring_in``, ``ring_out``, ``ring_out_ready``, ``scan_in[7]``, ``scan_out[7]``
      - 4.5 ns against ``ring_clk``
+     - 4.5 ns against ``ring_clk``
+   * - ``scan_en``
+     - held at 0
+     - held at 1
 
-Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks.
+Every budget is the delay outside the block. Setup uncertainty is 30 ps and hold uncertainty
+8 ps on both clocks. ``rst_n`` and ``ring_rst_n`` are asynchronous and have no budget.
+``scan_en`` must stay at 0 in functional operation, because its paths to the scan flops are
+timed only in ``shift``, at 100 MHz.
+
+At first placement the block meets these budgets at SS in ``func`` with the long-life derates
+and ideal clocks. Its worst path, ``qm1_ready`` into an output FIFO count, has 60.6 ps of slack
+(estimate, since the macros have typical-only views and the partitions are timed through their
+abstracts).
 
 Resets
 ------
@@ -155,5 +179,11 @@ The Makefile builds these views for ``rss_port`` and for ``rss_top``:
 
 The SRAM macros have typical-only Liberty views. Timing through them is derated by 10% at the
 slow and fast corners (late 1.14 with the aging derate, early 0.90), so every figure of a path
-through an SRAM, its arcs in the block's Liberty included, is an estimate. The same holds for their power,
-which is taken as 1.5 mW a macro, active every cycle.
+through an SRAM, its arcs in the block's Liberty included, is an estimate. The same holds for
+their power, which is taken as 1.5 mW a macro, active every cycle.
+
+The block is placed but not yet routed. So far the Makefile builds the partition's LEF and its
+Liberty for the slow, typical and fast corners from the placed partition, which the top uses for
+its own placement, and the SDC of both levels and modes are written. The scan chains are not
+stitched yet, and GDS, the final netlists, SPEF and the top's own LEF and Liberty follow the
+clock tree and routing.

@@ -38,9 +38,10 @@ context store 0 and leave on ``qm0``, and banks 2 and 3 share context store 1 an
 For example, take a flow whose expected number is 100, sprayed round robin with port 0 late.
 101, 102 and 103 arrive first and are staged in slots 5, 6 and 7 of the flow's context. When
 100 arrives it is delivered, the bank drains 101 to 103 behind it in one run, and the expected
-number becomes 104. A descriptor of the same flow right behind 100 is held before the compare
-until the run has ended, so it meets the expected number 104. The outcome of every case (late, duplicate, beyond the window, full set,
-no free context, new flow, timeout) is given in the Interface, section Flow tracking.
+number becomes 104. The run writes 104 into the flow entry in its first cycle. A descriptor of
+the same flow right behind 100 waits before the compare until that write is made, so it meets the
+expected number 104. The outcome of every case (late, duplicate, beyond the window, full set, no
+free context, new flow, timeout) is given in the Interface, section Flow tracking.
 
 Levels and units
 ----------------
@@ -50,31 +51,75 @@ The design has two levels. ``rss_port`` is a hardened partition placed four time
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 12 8 50
+   :widths: 12 20 8 60
 
    * - level
      - instances
-     - own cells (estimate)
      - macros
      - units
    * - ``rss_port``
      - ``u_port0`` to ``u_port3``
-     - 22,000
      - 3
      - ``rx_parser``, ``toeplitz_hash``, ``queue_lookup``, ``desc_fifo``, ``ring_node``,
        reset and clock-gate wrappers
    * - ``rss_top``
      - one
-     - 17,000
      - 14
      - ``bank_xbar``, four ``flow_bank``, two ``context_store``, two ``qm_merge``,
        ``ring_node``, reset and clock-gate wrappers
 
-The whole block is about 105,000 placed cells and 26 macros. ``HASH_WIDTH`` is a parameter of
-``rss_port`` with the values 96, 144 or 288, and 144 at plan. An IPv6 tuple of 288 bits takes
-288 / ``HASH_WIDTH`` passes and an IPv4 tuple of 96 bits takes one. It moves the partition's
-size more than anything else, so it is set once at the first synthesis to bring ``rss_port``
-nearest 22,000 cells. It is a default in the RTL, never overridden from the top.
+The plan put the whole block at about 105,000 placed cells and 26 macros, with 22,000 cells in
+each partition and 17,000 in the top's own logic. ``HASH_WIDTH`` is a parameter of ``rss_port``
+with the values 96, 144 or 288. An IPv6 tuple of 288 bits takes 288 / ``HASH_WIDTH`` passes and
+an IPv4 tuple of 96 bits takes one. It moves the partition's size more than anything else, so
+it was set once at the first synthesis, which ran the flow's Yosys script at all three widths
+against the ASAP7 LVT Liberty at SS.
+
+.. list-table:: rss_port at each hash width (first synthesis)
+   :header-rows: 1
+
+   * - ``HASH_WIDTH``
+     - cells without buffers and ties
+     - cells in total
+   * - 96
+     - 13,947
+     - 15,316
+   * - 144
+     - 17,057
+     - 18,739
+   * - 288
+     - 25,646
+     - 28,346
+
+``HASH_WIDTH`` stays at 144. The partition's size of about 22,000 cells is a count of placed
+cells, and placed cells include buffers, so it is compared with the total. There 144 is nearest
+(3,261 short, against 6,346 over at 288). Counted without buffers and ties, 288 would be nearer
+(3,646 over against 4,943 short). The value is a default in the RTL, never overridden from the
+top.
+
+.. list-table:: Size at plan and at the first synthesis
+   :header-rows: 1
+
+   * - level
+     - plan
+     - cells without buffers and ties
+     - cells in total
+     - flops
+   * - ``rss_port`` (``HASH_WIDTH`` 144)
+     - 22,000
+     - 17,057
+     - 18,739
+     - 2,665
+   * - ``rss_top``, own logic
+     - 17,000
+     - 35,036
+     - 37,757
+     - 9,687
+
+The top's own logic is about twice the plan's figure, and nothing was added to reach a size. The
+four banks with a two-stage compare, the crossbar's skid registers, the output FIFOs and the
+counters make it up. With four partitions the block synthesizes to about 112,700 cells before
+placement.
 
 Memories
 --------
@@ -140,7 +185,7 @@ The total is 4 x 3 + 14 = 26 macros. Their addresses and words are laid out as f
      - entry 2n in [15:0], 2n + 1 in [31:16], half chosen by hash[0]
    * - flow table
      - macro hash[9], word hash[8:2]
-     - way 0 in [31:0], way 1 in [63:32], each way written by its own mask
+     - way 0 in [31:0], way 1 in [63:32], always written as a whole word
    * - descriptor slots
      - {context, sequence[3:0]}
      - the descriptor as it will leave, bits [121:0]
@@ -184,8 +229,9 @@ from an allocation and the masks of active contexts reset to 0.
 Pipeline and latency
 --------------------
 
-An in-order descriptor leaves at most 18 cycles after the last tuple beat of its packet arrives,
-when nothing else contends for its bank. The plan needs 15.
+An in-order descriptor must leave at most 18 cycles after the last tuple beat of its packet
+arrives, when nothing else contends for its bank. It takes 16, and the ``latency`` run of the
+testbench measures 16.
 
 .. list-table::
    :header-rows: 1
@@ -228,21 +274,34 @@ when nothing else contends for its bank. The plan needs 15.
      - flow set read
    * - 12
      - ``rss_top``
-     - compare and update
+     - compare, first half (CA): tag match, sequence ranges, context read request
    * - 13
      - ``rss_top``
-     - context stage
+     - compare, second half (CB): classification and flow-table write
    * - 14
      - ``rss_top``
-     - bank output FIFO
+     - context stage (CTX), deciding from flops
    * - 15
+     - ``rss_top``
+     - bank output FIFO
+   * - 16
      - ``rss_top``
      - ``qm`` output register, descriptor at the pins
 
-The three spare cycles are kept for retiming fixes, and every stage added later is taken from
-them. The compare and update is one stage with a bypass of the previous two writes to the same
-word, because a 1R1W read of a word written in the same cycle is undefined in both halves. Its
-budget is set out under Risks. The ``latency`` run of the testbench measures the figure.
+The plan had the compare and update as one stage and needed 15 cycles. That stage did not meet
+timing at placement (run record Compare stage of the banks), so the compare was split into CA
+and CB, which took one of the three spare cycles. Two cycles remain spare, and every stage added
+later is taken from them.
+
+The flow macro's read data is registered into a set word, and every write to that set made while
+the item waits is forwarded into it, so CA and CB work from flops with no bypass in front of
+them. A 1R1W read of a word written in the same cycle is undefined in both halves, so the set
+word takes the last write in place of such a read. A descriptor that follows an older item of
+its own set waits before the compare while that item may still write the flow entry (the
+same-set hold, given in the Bank pipeline as its CA and RD hazards). Behind a descriptor the
+hold normally lasts one cycle. Behind a drain run it lasts until the run has started, because a
+run commits its flow entry in its first cycle. The Bank pipeline gives every stage, bypass and
+hold.
 
 Throughput
 ----------
@@ -250,25 +309,28 @@ Throughput
 A minimum frame takes 64 bytes plus 8 of preamble and 12 of inter-frame gap, 84 bytes or 672
 bits on the wire, which is 3.36 ns at 200 Gb/s. At 1.0 GHz a port must therefore take one
 packet every 3.36 cycles. A partition takes one beat a cycle (256 Gb/s, two beats for a
-minimum frame) and hashes one packet every 288 / ``HASH_WIDTH`` cycles, which is 2 at plan and
-3 at the smallest width, so the ports keep up in both cases. At full load the four ports offer
-4 / 3.36 = 1.19 descriptors per cycle to the banks, 0.595 to each bank pair, and each output
-stream takes one descriptor a cycle.
+minimum frame) and hashes one packet every 288 / ``HASH_WIDTH`` cycles, which is 2 at the chosen
+width of 144 and would be 3 at the smallest, so the ports keep up in both cases. At full load
+the four ports offer 4 / 3.36 = 1.19 descriptors per cycle to the banks, 0.595 to each bank
+pair, and each output stream takes one descriptor a cycle.
 
 Bank capacity
 ~~~~~~~~~~~~~
 
 A bank takes one descriptor or command a cycle, and every staged descriptor costs a second
-cycle when it drains. A gap-fill run costs nothing to start, because its first slot is read in
-the gap filler's own context-stage cycle, and the next descriptor compares in the cycle after
-the run's last slot read. The capacity of one bank is then
+cycle when it drains. A drain run costs nothing to start, because its first slot is read in the
+trigger's own context-stage cycle. Two more costs come from the pipeline. A context read that
+loses the context store's read port to the other bank of the pair, or to the forced scan read,
+costs a cycle, and so does a descriptor that waits before the compare on an older item of its
+own set (the same-set hold). The capacity of one bank is then
 
-    C = 1 / (1 + s + g + r)
+    C = 1 / (1 + s + r + h)
 
-descriptors per cycle, where s is the staged share, g the share of gap-fill candidates that
-find their next slot empty (one freeze cycle each), and r the share of descriptors whose
-context read loses to the other bank of the pair or to the forced scan read (one cycle each).
-With g = r = 0 this is the plan's 1 / (1 + s).
+descriptors per cycle, where s is the staged share, r the share of lost context reads and h the
+share of same-set holds. A hold behind a drain run overlaps the run's drain cycles and is
+counted once. Descriptors of different flows in different sets never wait on each other, so h
+is near 0 when a bank interleaves many flows, and it is 1 for a single flow that arrives back to
+back in order.
 
 .. list-table::
    :header-rows: 1
@@ -278,32 +340,45 @@ With g = r = 0 this is the plan's 1 / (1 + s).
      - 0.25
      - 0.5
      - 0.75
-   * - C with g = r = 0
+   * - C with r = h = 0
      - 1.00
      - 0.80
      - 0.67
      - 0.57
+   * - C with r = 0, h = 1
+     - 0.50
+     - 0.44
+     - 0.40
+     - 0.36
+
+One bank driven to saturation in RTL simulation takes 0.978 descriptors a cycle with 16 flows in
+order, 0.656 with half of them staged, 0.568 with three in four staged and 0.495 for one flow in
+order, each within 2.5% of the formula (Bank pipeline, Capacity).
 
 A flow sprayed round robin with one port late is the planned worst case. Of every four
 descriptors, three are staged and the fourth fills the gap and drains them in one run, so
-s = 0.75, g = 0 and C = 4 / 7 = 0.57. Against the full load of 1.19 that is 48% of all traffic,
-and less once reads are lost, so no single bank can carry half the load of skewed flows. Beyond
-and timeout drains take three and two cycles more than their runs, and they are rare under the
-workload.
+s = 0.75. Among many interleaved flows h is near 0 and C = 4 / 7 = 0.57. Against the full load
+of 1.19 that is 48% of all traffic, and less once reads are lost, so no single bank can carry
+half the load of skewed flows. A single flow that its bank must order alone also meets
+same-set holds and reaches only 0.4 to 0.5 a cycle (Bank pipeline, Capacity). Beyond and
+timeout drains take three and two or three cycles more than their runs, and they are rare under
+the workload.
 
 Budget per bank pair
 ~~~~~~~~~~~~~~~~~~~~
 
 The two banks of a pair share one context store and one output stream. The store has one read
-port and one write port. A descriptor reads its flow's context at most once, in the compare
-stage and only when the flow has a context. A drain run reads nothing, because it keeps the word
-that its trigger read, and it writes the context back once in its decision cycle. Staging writes
+port and one write port. A descriptor reads its flow's context at most once, with the request
+issued from CA, and only when the flow has a context. A drain run reads nothing, because it keeps
+the word that its trigger read, and it writes the context back once, at its start. Staging writes
 the context once. The scan takes one forced read in 64 cycles and otherwise only free cycles.
 
 The rate r follows from the other bank's load. At the workload's equal split each bank carries
 1.19 / 4 = 0.30 descriptors per cycle, so a context read meets one of the other bank in at most
 0.30 of cycles and loses half of those to the alternation. With the forced scan read, r is at
-most 0.15 + 1/64 = 0.17 (estimate).
+most 0.15 + 1/64 = 0.17 (estimate). A same-set hold needs the item one stage ahead to be of the
+same set and to write its flow entry. With 16 flows at equal rates in a bank that is about one
+item in 16, so h is about 0.06 (estimate).
 
 .. list-table:: Full load, one port late on every flow
    :header-rows: 1
@@ -313,7 +388,7 @@ most 0.15 + 1/64 = 0.17 (estimate).
      - demand per cycle
    * - bank cycles, each bank
      - 1
-     - 0.30 x (1 + 0.75 + 0.17) = 0.57
+     - 0.30 x (1 + 0.75 + 0.17 + 0.06) = 0.59
    * - context store read port
      - 1
      - 0.595 + 1/64 = 0.61
@@ -340,14 +415,25 @@ follows from the bank.
   time, so 16 flows is the most that a bank can order at once without a descriptor leaving
   with status 5 (no context).
 - With 16 flows in every bank at equal rates, each bank carries a quarter of the load, which is
-  the budget above. With 4 or 8 flows a bank often carries more than the 48% that its capacity
-  allows, and the ports back up.
+  the budget above, and h stays near 0. With 4 or 8 flows a bank often carries more than the
+  48% that its capacity allows, few flows raise h, and the ports back up.
 - A set holds two flows. A third flow in a set whose two flows both have a context is
   delivered unordered with status 4, and a third flow that replaces an idle one leaves that
   flow to be picked up again with status 6. The testbench therefore chooses tuples whose
   hashes put at most two flows in any set.
 
 Four banks of 16 flows give the 64.
+
+The run first offers minimum frames at 200 Gb/s on every port with cross-port skew, and then as
+fast as each port takes them, and measures the second phase over a 2,000-cycle window. There
+every port took a frame every 2 cycles, the partition's hash rate at ``HASH_WIDTH`` 144, or
+1,000 frames in the window. ``port_gbps_min`` counts, for the slowest port, the frames whose
+descriptors also left within the window, and the run measured 335 Gb/s with about 36% of the
+descriptors staged. The banks therefore keep up with the ports' own limit, which is 1.67 times
+the required rate. At that limit the four ports offer 2.0 descriptors a cycle, so each output
+stream carries close to its full rate of one a cycle, and each bank 0.5. With s = 0.36, r at most
+0.5 / 2 + 1/64 = 0.27 and h about 0.06 (estimates), a bank's capacity is at least
+1 / 1.69 = 0.59.
 
 Clocks
 ------
@@ -376,14 +462,14 @@ the clocks are in the ring nodes. A ring access waits in a ring-domain holding r
 crosses to the core by a request and acknowledge handshake through two-flop synchronizers, so
 the configuration registers and the indirection table live in the core domain.
 
-The core clock enters on the west edge at the height of the band's south edge. Its trunk runs
-east on M6 to the centre of the row of partitions and splits in a balanced tree to the four
-partition clock pins on their north edges. The top balances its own flops and macros to the
-partitions' measured insertion. A macro clock pin loads 25 fF, about fifty flop clock pins, so
-every macro has a leaf buffer of its own within a few um of its clock pins (a BUFx12 for each
-pin, or a BUFx24 for a register file's pair), balanced as one more sink of the register tree.
-Clock gates are instances of the ``clock_gate`` wrapper around the ICG cell, with its test
-enable driven by ``scan_en``.
+The core clock enters on the west edge at the height of the band's south edge, 94.7 um above the
+south edge of the die. Its trunk runs east on M6 to the centre of the row of partitions and
+splits in a balanced tree to the four partition clock pins on their north edges. The top
+balances its own flops and macros to the partitions' measured insertion. A macro clock pin loads
+25 fF, about fifty flop clock pins, so every macro has a leaf buffer of its own within a few um
+of its clock pins (a BUFx12 for each pin, or a BUFx24 for a register file's pair), balanced as
+one more sink of the register tree. Clock gates are instances of the ``clock_gate`` wrapper
+around the ICG cell, with its test enable driven by ``scan_en``.
 
 Resets
 ------
@@ -433,7 +519,9 @@ and chains 0 to 6 the ``clk`` flops, so no chain changes clock. No chain ends on
 of a synchronizer. The top joins its own segment of chain k, then that of partitions 0, 1, 2
 and 3 in turn, from ``scan_in[k]`` to ``scan_out[k]``, with a lockup latch (DLLx1) at each
 crossing between levels. SDFH has an inverting output only, so a chain can invert, and the
-scan shift simulation takes each chain's polarity from the netlist.
+scan shift simulation takes each chain's polarity from the netlist. At first placement the
+flops of both levels are swapped (2,665 in a partition and 9,687 in the top), and the chains
+are not stitched yet.
 
 Long-life set-up
 ----------------
@@ -472,36 +560,71 @@ A build script derives the set-up from the installed kit and only tightens it.
 Timing budgets
 --------------
 
-Port budgets count from the mean clock arrival at the port registers.
+Port budgets count from the mean clock arrival at the port registers. At the block's pins they
+are 400 ps for the receive streams, 500 ps for the descriptor streams to the queue manager and
+4.5 ns against ``ring_clk`` for the ring, in ``func``. The partition boundary is one core cycle
+split between the levels, as derived below. Each level's SDC states its share as the delay
+outside its pins. Ring pins and the pins of chain 7 count against ``ring_clk``, every other
+clocked pin against ``clk``.
 
-.. list-table::
+.. list-table:: Delay outside the pins, by level and mode
    :header-rows: 1
+   :widths: 32 17 17 17 17
 
-   * - interface
-     - mode
-     - budget outside the block
-   * - ``rx*`` inputs and ``rx*_tready``
-     - ``func``
-     - 400 ps
-   * - ``qm*`` outputs and ``qm*_ready``
-     - ``func``
+   * - pins
+     - ``rss_port``, ``func``
+     - ``rss_port``, ``shift``
+     - ``rss_top``, ``func``
+     - ``rss_top``, ``shift``
+   * - ``rx`` inputs and ``tready``
      - 500 ps
-   * - ``ring_in``, ``ring_out``, ``ring_out_ready``
-     - ``func``
-     - 4.5 ns against ``ring_clk``
-   * - partition boundary
-     - ``func``
-     - split below
+     - 5.5 ns
+     - 400 ps
+     - 4.5 ns
+   * - ``desc_data``, ``desc_valid``
+     - 620 ps
+     - 5.5 ns
+     -
+     -
+   * - ``desc_ready``
+     - 400 ps
+     - 5.5 ns
+     -
+     -
+   * - ``port_id``
+     - 10 ps
+     - 5.5 ns
+     -
+     -
+   * - ``qm*`` outputs and ``qm*_ready``
+     -
+     -
+     - 500 ps
+     - 4.5 ns
+   * - ring pins, ``scan_in[7]``, ``scan_out[7]``
+     - 5.5 ns
+     - 5.5 ns
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 500 ps
+     - 5.5 ns
+     - 400 ps
+     - 4.5 ns
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+     - held at 0
+     - held at 1
 
 Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
 The partition output register (cycle 8) drives ``desc_data`` and ``desc_valid`` straight to
 the main register of the top's two-entry landing skid (cycle 9), through nothing but the skid's
-input multiplexer.
-``desc_ready`` comes back from the top flop that says the skid entry is empty. Each of these is
-a one-cycle path between two levels, and its 1,000 ps is split as below. The skew term is the
-block's skew limit, since the two registers are on different levels' trees.
+input multiplexer. ``desc_ready`` comes back from the top flop that says the skid entry is empty.
+Each of these is a one-cycle path between two levels, and its 1,000 ps is split as below. The
+skew term is the block's skew limit, since the two registers are on different levels' trees.
 
 .. list-table::
    :header-rows: 1
@@ -525,22 +648,64 @@ block's skew limit, since the two registers are on different levels' trees.
 The descriptor's receiving side gets the larger share because its 130 wires end on registers
 spread along the strip among the crossbar buses. ``desc_ready`` gives the larger share to the
 partition, where it fans out to the load enable of the 128-bit output register and to the FIFO
-read. The partition's SDC keeps its half with an output delay of 620 ps on ``desc_data`` and
-``desc_valid`` and an input delay of 400 ps on ``desc_ready``, both against the mean clock
-arrival at its port registers. The top is timed through the partition's Liberty, and the flat
-timing script checks each path end to end on both netlists with their parasitics.
+read. The partition's SDC therefore sets 620 ps outside ``desc_data`` and ``desc_valid`` (the
+top's 520 ps and the skew) and 400 ps outside ``desc_ready`` (the top's 300 ps and the skew).
+The top is timed through the partition's Liberty, and the flat timing script checks each path
+end to end on both netlists with their parasitics.
 
 The ``rx`` pins of the top reach the partition's ``rx_`` pins through the top's port buffers in
-the 6 um strip. The top keeps 100 ps of the 400 ps port budget for them, so the partition's SDC
-sets an input delay of 500 ps on the ``rx_`` inputs and an output delay of 500 ps on
-``rx_tready``. Both levels count from the same beat registers, so no skew term enters.
+the strip below the partitions. The top keeps 100 ps of the 400 ps port budget for them, which
+gives the partition 500 ps on its ``rx_`` inputs and on ``rx_tready``. Both levels count from
+the same beat registers, so no skew term enters. ``port_id`` is tied at the top and settles long
+before any clock edge, so it takes only a token 10 ps.
 
-Each ring node registers its word, so a ring hop is one ``ring_clk`` cycle of 10 ns. The
-partition's SDC sets 5.5 ns of input and output delay on ``ring_in``, ``ring_out``,
-``ring_ready_in`` and ``ring_ready_out``, so each side of a hop stays within 4.5 ns and about
-0.9 ns is left for the channel, skew and uncertainty. This matches the top's pins, where the host
-takes 4.5 ns outside and the top keeps up to 1 ns of route to partition 0. The scan pins take
-the same 5.5 ns in ``shift``, and the lockup latches give the hold margin between levels.
+Each ring node registers its word, so a ring hop is one ``ring_clk`` cycle of 10 ns. A
+partition's ring pins see 5.5 ns outside, so each side of a hop stays within 4.5 ns and about
+1 ns is left for the channel, skew and uncertainty. This matches the top's pins, where the host
+takes 4.5 ns outside and the top keeps up to 1 ns of route to partition 0. In ``shift`` both
+clocks run at 100 MHz, and every clocked pin takes the same split as the ring: 4.5 ns outside
+the top, and 5.5 ns outside a partition, of which the top or the next partition takes up to
+1 ns. The lockup latches give the hold margin between levels.
+
+The resets are asynchronous at the pins and have no port budget. A release must reach the
+top's synchronizer and every partition's ``rst_n`` and ``ring_rst_n`` pins within 600 ps, and a
+partition's synchronizer within 400 ps of its pin, so it reaches every synchronizer of the block
+within one core period.
+
+Timing at placement
+~~~~~~~~~~~~~~~~~~~
+
+Both levels were timed after placement at SS in ``func`` with the long-life derates, ideal
+clocks and ``scan_en`` held at 0 (first placement). Paths through the macros use their
+typical-only views, and the top sees each partition through the Liberty abstract of its placed
+database, so every figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rss_port``
+     - ``rss_top``
+   * - worst slack, ``scan_en`` at 0
+     - +71.1 ps
+     - +60.6 ps
+   * - worst path
+     - ``desc_ready`` into the FIFO count
+     - ``qm1_ready`` into an output FIFO count
+   * - worst slack, ``scan_en`` free
+     - -30 ps
+     - -0.6 ps
+
+Both worst paths start at an input port and use the share of the cycle that the budgets above
+leave inside the level. No path through the banks is within 115 ps of failing. The closest
+ends at the flow macro's write data, which CB and a drain run's commit drive, with 116 ps.
+
+The flow leaves ``scan_en`` free while it places and repairs, so that hold repair also sees the
+shift paths. ``scan_en`` then gets 550 ps outside a partition and 400 ps outside the top. Timed
+at 1 GHz in that setting, the paths from ``scan_en`` to the SE pins of the scan flops miss by 30
+ps in ``rss_port`` and by 0.6 ps in ``rss_top``. Those paths are not timed in ``func``, where
+``scan_en`` is held at 0, and they have a 10 ns cycle in ``shift``, so neither miss is a
+functional failure.
 
 Clock tree
 ~~~~~~~~~~
@@ -569,6 +734,7 @@ Clock tree
 
 The trunk and a partition's tree add up to the block's limit (240 + 350 = 590 ps), so the top's
 own flops and macros are balanced to the partitions' measured insertion and never define it.
+The clock trees are not built yet, so none of these figures has been measured.
 
 Floorplan
 ---------
@@ -578,20 +744,24 @@ The partition core is sized from the first synthesis at the starting utilization
     core area = (standard cells + taps + macros) / 0.52
 
 The macros are one ``fakeram7_256x32`` (8.36 x 42.0 um) and two ``fakeregfile_128x64``
-(8.36 x 33.6 um each), 913 um2 in all. A bottom-up count gives about 2,600 um2 of cells, so the
-core is about (2,600 + 913) / 0.52 = 6,760 um2, or 82 x 82 um. Its aspect ratio is chosen at
-the first floorplan so that the heights below add up.
+(8.36 x 33.6 um each), 913 um2 in all. The plan's bottom-up count of about 2,600 um2 of cells
+gave a core of about 82 x 82 um. The floorplan script counts the synthesized netlist with every
+flop at the size of its scan twin, 2,741 um2, and adds the 35 um2 of taps that it measures, which
+gives a core of 84.24 x 84.24 um in a die of 88.56 x 88.56 um and a starting utilization of
+52.0% (first placement). The core is square, because the band above the partitions is already
+taller than it must be.
 
-The four partitions stand in a row in R0 orientation, 6 um above the south edge, with 12 um
-channels between them and 8 um at each end. That strip holds the top's port buffers. The band
-above the partitions holds the top and must be at least 100 um tall, because the 84 um tall slot
-macros (``fakeram_256x128``, 16.72 x 84.0 um) keep their pin edge in the preferred direction and
-are never rotated. At the estimate the die is then:
+The four partitions stand in a row in R0 orientation, 6.144 um above the south edge, with 11.856
+um channels between them and about 8 um at each end. The origins and the channels are rounded to
+the 0.192 um grid of the M4 to M7 tracks, so the channels come out just under 12 um. The strip
+below the row holds the top's port buffers. The band above the partitions holds the top and must
+be at least 100 um tall, because the 84 um tall slot macros (``fakeram_256x128``, 16.72 x 84.0
+um) keep their pin edge in the preferred direction and are never rotated. The die is then:
 
-- width 8 + 4 x 82 + 3 x 12 + 8 = 380 um,
-- height 6 + 82 + 102 = 190 um,
+- width 8 + 4 x 88.56 + 3 x 11.856 + 8, rounded up to the track grid, 405.888 um,
+- height half the width, 202.944 um, which is 6.144 + 88.56 + 108.24,
 
-a 2:1 rectangle. The die area becomes a locked goal at RTL freeze.
+a 2:1 rectangle with a band of 108.2 um (first placement). The plan's estimate was 380 x 190 um.
 
 .. list-table:: Pins of rss_top
    :header-rows: 1
@@ -599,12 +769,13 @@ a 2:1 rectangle. The die area becomes a locked goal at RTL freeze.
    * - edge
      - pins
    * - south
-     - ``rx0_`` to ``rx3_`` in port order from west to east, each below its partition
+     - ``rx0_`` to ``rx3_`` on M5 in port order from west to east, each under the matching pin
+       of its partition
    * - north
-     - ``qm0_`` over the west half, ``qm1_`` over the east half
+     - ``qm0_`` over the west half, ``qm1_`` over the east half, on M7
    * - west
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``,
-       ``ring_out_ready``, ``scan_en``, ``scan_in``, ``scan_out``
+       ``ring_out_ready``, ``scan_en``, ``scan_in``, ``scan_out``, on M4
 
 .. list-table:: Pins of rss_port
    :header-rows: 1
@@ -612,27 +783,35 @@ a 2:1 rectangle. The die area becomes a locked goal at RTL freeze.
    * - edge
      - pins
    * - south
-     - ``rx_``
+     - ``rx_``, on M5
    * - north
      - ``desc_data``, ``desc_valid``, ``desc_ready``, ``clk``, ``rst_n``, ``port_id``,
-       ``scan_en``
+       ``scan_en``, on M5
    * - west
-     - ``ring_in``, ``ring_ready_in``, ``ring_clk``, ``ring_rst_n``, ``scan_in``
+     - ``ring_in``, ``ring_ready_in``, ``ring_clk``, ``ring_rst_n``, ``scan_in``, on M4
    * - east
-     - ``ring_out``, ``ring_ready_out``, ``scan_out``
+     - ``ring_out``, ``ring_ready_out``, ``scan_out``, on M4
 
 Inside a partition the data flows from the south pins to the north pins. The parser and hash
-sit in the south and the middle, and the three macros stand along the north edge with their
-pins facing the logic.
+sit in the south and the middle, and the three macros stand along the north edge with 2.16 um
+keep-outs. The table SRAM (MY) stands in the north-west corner facing a column of its own. The
+two FIFO register files face one shared column, the west one in MY and the east one in R0
+against the east edge, and the columns are sized by the number of macro pins that face them.
+The descriptor pins and ``clk`` leave north over the FIFO column, and ``rst_n``, ``port_id``
+and ``scan_en`` over the table's column. The ring and scan pins sit on the side edges below the
+macros, whose M4 obstructions reach the core edge.
 
-Each bank sits above the partition with its number. Its slot macro and two flow macros stand
-against the north edge with their pin edges facing the bank logic, and each pair's context store
-(6.08 x 16.8 um) sits between its two banks. The landing registers sit in the strip of the band
-below the macros. The crossbar buses run east to west on M6 over the macros, whose obstructions
-stop at M4, and on M4 in the strip. Every partition's 130 wires (descriptor, valid and ready)
-reach all four banks, so any cut between banks carries about 520 of them. The outputs leave
-north on M7 to the ``qm`` pins above their bank pair. The ring and scan chains pass through the
-channels from each partition's east edge to the next one's west edge.
+Each bank sits above the partition with its number. Its two flow macros face one column and its
+slot macro the next, all against the north edge. The two banks of a pair are mirrored about
+their context store (6.08 x 16.8 um), which stands at the pair's centre with its pins towards
+the lower bank. Every partition's 130 wires (descriptor, valid and ready) reach all four banks,
+so any cut between banks carries about 520 of them. The crossbar buses may cross the macros on
+the layers above M4, where the macro obstructions stop, as well as the strip below them. No
+layer is assigned to them, and the top's global route at first placement finds room with no
+overflow on M2 to M7. The outputs leave north on M7 to the ``qm`` pins above their bank pair.
+The ring and scan inputs line up with partition 0's west pins across the end channel, and the
+ring and scan chains pass through the channels from each partition's east edge to the next one's
+west edge.
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
 
@@ -640,17 +819,24 @@ Power grid
 ~~~~~~~~~~
 
 A partition's grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are the M6
-straps. The top adds M7 straps over the partitions only to stack down from M8 and M9, which
-carry power across the die. The drops of the two levels add, so static IR drop is held to 1.5%
-of the supply in each level and 3% per rail in all. For analysis every SRAM is taken as 1.5 mW, active every cycle,
-which is 4.5 mW in each partition and 21 mW in the top's own 14 macros. The macros have no
-characterized power, so these figures and every drop that rests on them are estimates.
+straps. The top's own grid has the same rails and M5 and M6 straps, and an M8 and M9 mesh across
+the die, whose M9 straps are the block's supply pins. Over the partitions, M7 straps join each
+partition's M6 supply pins to M8. Outside the partitions M8 reaches the M5 straps through
+stacked vias, because pdngen refused to connect M6 to M9 there (PDN-0179). M7 therefore carries
+power over the partitions only and stays free for signals elsewhere.
+
+The drops of the two levels add, so static IR drop is held to 1.5% of the supply in each level
+and 3% per rail in all. For analysis every SRAM is taken as 1.5 mW, active every cycle, which is
+4.5 mW in each partition and 21 mW in the top's own 14 macros. The macros have no characterized
+power, so these figures and every drop that rests on them are estimates. IR drop has not been
+analysed yet.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 LVT is the base Vt, and it gives the flops and clock buffers. SLVT is used only for timing
-repair and is capped at 25% of the cells at each level.
+repair and is capped at 25% of the cells at each level. After placement the SLVT share is 0.5%
+in ``rss_port`` and 0.0% in ``rss_top`` (first placement).
 
 Risks
 -----
@@ -660,32 +846,36 @@ Risks
    :widths: 30 70
 
    * - risk
-     - plan
+     - plan and status
    * - descriptor buses and clock trunks compete for M6 and M7
-     - buses on M6 over the macros and M4 in the strip, trunk on a reserved M6 and M7 corridor
-       with a double-width rule, judged at the top's global route
-   * - one-cycle compare and update at the 1.14 macro derate
-     - The flow macro's 218 ps clock-to-output is 249 ps derated, which leaves about 720 ps,
-       less the flop's setup, for the word bypass, tag match, way select, 16-bit subtraction
-       and new-entry multiplexer into the flow-table write register. The same output drives
-       the context read request to the context store, whose 57 ps setup leaves about 660 ps.
-       Both figures are estimates and the first paths read at placement. If either fails, the
-       read data is registered and one spare cycle is used.
+     - The buses may cross the macros above M4 and use the strip below them. The top's global
+       route at first placement has no overflow on M2 to M7. The clock trunk, on a reserved M6
+       and M7 corridor with a double-width rule, is not built yet and is judged at the clock
+       tree stage.
+   * - flow-table compare and update at the 1.14 macro derate
+     - The one-stage compare and update did not meet timing at placement. The flow macro's
+       read data is now registered into the set word, and the compare is split into CA and CB,
+       each working from flops, at the cost of one spare cycle. At first placement no path
+       through the banks is within 115 ps of failing (estimate).
    * - RSS key fanout into 32 AND-XOR trees
-     - one key window register for each pass, replicated by the placer's repair, and hash trees
-       placed beside their key bits
+     - One key window register for each pass, replicated by the placer's repair, and hash trees
+       placed beside their key bits. At first placement the partition's worst path is outside
+       the hash. The 45 ps clock transition at the key registers is judged at the clock tree
+       stage.
    * - macro clock pins spread the top tree
-     - macro clock pins are taken off the macro tree and hung on the register tree through
-       their own leaf buffers
+     - Macro clock pins are taken off the macro tree and hung on the register tree through
+       their own leaf buffers.
    * - context store load of a bank pair under skew
      - A drain run keeps the context word that its trigger read, so the store sees at most one
        read per descriptor, and capacity is budgeted per bank pair (see Throughput). The
-       ``workload`` run measures it.
+       ``workload`` run measures 335 Gb/s on the slowest port with about 36% of descriptors
+       staged.
    * - 18-cycle latency
-     - the cycle budget above, with three spare cycles for added stages
+     - The split compare took one of the three spare cycles, and the ``latency`` run measures
+       16. Two cycles remain for added stages.
    * - timing through SRAMs rests on typical-only views
      - 10% derate on top of the aging derate, and every figure through a macro is reported as
-       an estimate
+       an estimate.
 
 Verification
 ------------
@@ -693,8 +883,7 @@ Verification
 The specification and a Python reference model come before the RTL. The reference model
 follows the Interface and writes the parser and reorder case sets that the testbench reads.
 The testbench is self-checking, is written from the Interface and drives ``rss_top`` at its
-pins only. Its runs are chosen with ``+test=NAME``, and
-all of them together take under 40 s.
+pins only. Its runs are chosen with ``+test=NAME``, and all of them together take under 40 s.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -703,10 +892,11 @@ all of them together take under 40 s.
    * - run
      - what it covers
    * - ``workload``
-     - flows sprayed over all four ports with cross-port skew, minimum frames offered as fast
-       as each port takes them, every flow delivered in order. Prints ``FIGURE
-       port_gbps_min``, the slowest port's accepted rate at 84 bytes per frame on the wire,
-       which must be at least 200, and gives the activity for power.
+     - 64 flows sprayed over all four ports with cross-port skew, minimum frames offered at
+       200 Gb/s and then as fast as each port takes them, every flow delivered in order.
+       Prints ``FIGURE port_gbps_min``, the slowest port's rate over a 2,000-cycle window at
+       84 bytes per frame on the wire, which must be at least 200, and gives the activity for
+       power.
    * - ``latency``
      - one packet at a time, prints ``FIGURE latency_max_cycles``, which must be at most 18
    * - ``parser``
@@ -717,8 +907,9 @@ all of them together take under 40 s.
        outcome of the Interface, section Flow tracking
    * - ``timeout``
      - a lost packet in a fast flow, timeout release of one and of two holes, age counted from
-       the present gap while a skewed flow keeps its context, and gap fillers that arrive as
-       their context ages out
+       the present gap while a skewed flow keeps its context, gap fillers that arrive as their
+       context ages out, and drains with the flow's next descriptor one cycle behind, which
+       meets the same-set hold
    * - ``backpressure``
      - ``qm0_ready`` and ``qm1_ready`` held low for longer than the timeout while flows are
        staged, with no gap flag
@@ -736,11 +927,12 @@ all of them together take under 40 s.
        sequence number, with every descriptor leaving once and each flow in the order that
        the Interface gives
 
-Two Murphi models check the reorder rules before the bank RTL is written, and ``make model``
-runs them outside CI. The message model follows whole descriptors of flows sprayed over two
-ports, with the window, contexts, lost packets and timeout at reduced sizes. The pipeline model follows the bank pipeline cycle by cycle, with two
-flows in one set, the word bypass, the context stage and its bypass, the context store shared
-by two banks with its stall, the slot macro port, and drain and timeout commands. What they
+Two Murphi models check the reorder rules, and ``make model`` runs them outside CI. The
+message model follows whole descriptors of flows sprayed over two ports, with the window,
+contexts, lost packets and timeout at reduced sizes. The pipeline model follows the bank
+pipeline cycle by cycle, with two flows in one set, the set word with its forwarding and the
+same-set hold, the context stage and its bypass, the context store shared by two banks with
+its stall, the slot macro port, and drain and timeout commands. What they
 leave out, and what their writer had to decide, is given in Model checking. Each counterexample
 becomes a directed case of the ``reorder`` or ``timeout`` run.
 
@@ -770,5 +962,12 @@ cover the rest.
      - starting utilization, keep-outs, pin sides, macro orientation, chains and routing layers
        of the placed design, in CI
 
-None of these has run on the design yet. Every measured figure (cells, area, slack, insertion,
-skew, drop, latency and port rate) is planned and will come from those runs.
+So far the testbench runs on the RTL, both levels are synthesized, and the flow has placed both
+levels and globally routed them. The floorplan and scan check passes on the placed design. It
+holds the outline, partition row, band, macros, pins and routing layers at both levels, and in
+the partition also that every flop is a scan flop with its SE pin on ``scan_en``. The SLVT share
+is read from the placed design. The chains are not stitched yet, and the clock trees, routing
+and extraction are not built, so the scan shift simulation, flat timing, clock insertion and
+skew, the trunk-layer share and IR drop have not run. The latency and port rate above come from
+the ``latency`` and ``workload`` runs, the cell counts from the first synthesis, and the
+outline, utilization, slack and SLVT share from the first placement.

@@ -299,6 +299,7 @@ module context_store (
   logic [8:0]  check_flow;
   logic        check_clock;
   logic        check_active;
+  logic [31:0] active_flat;
   logic [11:0] age_low;
   logic [10:0] limit_low;
   logic        low_over;
@@ -345,7 +346,8 @@ module context_store (
   end
 
   assign age_high     = time_high - stamp_high - {9'd0, low_borrow};
-  assign check_active = active[check_address[4]][check_address[3:0]];
+  assign active_flat  = active;
+  assign check_active = active_flat[check_address];
   assign scan_expired = scan_test & check_active & check_staged &
                         ((age_high > limit_high) | ((age_high == limit_high) & low_over));
 

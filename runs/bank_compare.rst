@@ -44,3 +44,20 @@ a cycle.
 Placed again (flow of eeb248b, RTL of 2f3a46a), the top's worst slack in ``func`` is +60.6 ps,
 on ``qm1_ready`` into an output FIFO count, and no path through the banks is within 115 ps of
 failing. The top's own logic grew from 33,227 to 37,757 cells.
+
+The compare-and-update path of the design review's R13 now ends at the flow macro's write data
+pins, since CB writes the macro directly. Its worst instance after placement (a session on the
+placed database of the second placement, SS, ``func``, placement parasitics):
+
+.. code-block:: text
+
+   Startpoint: g_bank[3].u_bank.rotated[5] (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: g_bank[3].u_bank.u_flow_low.u_macro (rising edge-triggered flip-flop clocked by clk)
+                 803.8 ^ g_bank[3].u_bank.u_flow_low.u_macro/wdata_in[43] (fakeregfile_128x64)
+          -30.0  970.0   clock uncertainty
+          -50.0  920.0   library setup time
+                 116.2   slack (MET)
+
+The macro's read data is registered at the start of CA, 365 ps after the clock with the 1.14
+derate on its 218 ps clock-to-output, and that path has 586 ps to spare. The macro's 50 ps setup
+is the typical view's and carries no derate, so both figures are estimates.
