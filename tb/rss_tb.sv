@@ -156,6 +156,7 @@ module rss_tb;
 
   logic want_rst_n = 1'b0;
   logic want_ring_rst_n = 1'b0;
+  int core_pulse = 0;
   bit ring_request = 1'b0;
   bit ring_request_first = 1'b0;
   bit [47:0] ring_request_word = '0;
@@ -289,9 +290,11 @@ module rss_tb;
   bit stream_log_on = 1'b0;
   int stream_log [2][$];
 
-  // Descriptor stream ready: 0 always, 1 held low, 2 random with qm_duty percent
+  // Descriptor stream ready: 0 always, 1 held low, 2 random with qm_duty percent, 3 high for one
+  // cycle in every qm_period
   int qm_mode [2];
   int qm_duty [2];
+  int qm_period = 100;
 
   // Core reset windows
   longint core_fall_edge = 0;
@@ -335,6 +338,7 @@ module rss_tb;
   longint ring_fall_edge = 0;
   longint ring_rise_edge = -1;
   longint ring_ready_rise_edge = -1;
+  realtime ring_ready_rise_time = 0;
   bit ring_window_failed = 1'b0;
   realtime ring_return_time = 0;
 
@@ -1124,7 +1128,7 @@ module rss_tb;
       end
       if (core_rise_edge >= 0) begin
         for (int p = 0; p < 4; p++)
-          if (tready_rise_edge[p] < 0 && rx_tready[p] === 1'b1) tready_rise_edge[p] = cycle;
+          if (tready_rise_edge[p] < 0 && rx_tready[p] === 1'b1 && cycle >= core_fall_edge + 4) tready_rise_edge[p] = cycle;
         if (cycle == core_rise_edge + 145)
           for (int p = 0; p < 4; p++)
             if (tready_rise_edge[p] < 0)
@@ -1181,8 +1185,17 @@ module rss_tb;
         case (qm_mode[k])
           1: pins.ready[k] = 1'b0;
           2: pins.ready[k] = (random_range(0, 99) < qm_duty[k]);
+          3: pins.ready[k] = (cycle % qm_period == 0);
           default: pins.ready[k] = 1'b1;
         endcase
+      // A pulse holds rst_n low for exactly one cycle
+      if (core_pulse == 2) begin
+        want_rst_n = 1'b1;
+        core_pulse = 0;
+      end else if (core_pulse == 1) begin
+        want_rst_n = 1'b0;
+        core_pulse = 2;
+      end
       if (want_rst_n !== pins.rst_n) begin
         pins.rst_n = want_rst_n;
         if (!want_rst_n) begin
@@ -1228,7 +1241,10 @@ module rss_tb;
         end
       end
       if (ring_rise_edge >= 0 && ring_ready_rise_edge < 0) begin
-        if (ring_out_ready === 1'b1) ring_ready_rise_edge = ring_cycle;
+        if (ring_out_ready === 1'b1) begin
+          ring_ready_rise_edge = ring_cycle;
+          ring_ready_rise_time = $realtime;
+        end
         else if (ring_cycle == ring_rise_edge + 24) fail("ring_out_ready still low 24 ring cycles after ring reset");
       end else if (ring_rise_edge >= 0 && ring_rst_n && ring_out_ready !== 1'b1 && !ring_window_failed) begin
         fail("ring_out_ready fell without a ring reset");
@@ -1706,11 +1722,15 @@ module rss_tb;
     // Drain cases of flow f from cycle t: 0, a filler followed by the next number; 1, a filler
     // followed by a number 17 ahead, which is staged after the drain; 2, a staging one cycle before
     // the filler of the same context; 3, a number beyond the window followed by the next; 4 and 5,
-    // a beyond-window release and a drain with flow g of the same bank staging one cycle behind
+    // a beyond-window release and a drain with flow g of the same bank staging one cycle behind;
+    // 6, a filler that releases all sixteen slots; 7 and 8, beyond-window releases whose last
+    // slot follows a hole or a staged slot
     function automatic void drain_case(int k, int f, int g, longint t);
       rx_packet pk;
       rx_packet held [3];
       rx_packet by_seq [int];
+      bit staged [17];
+      int expected;
       case (k)
         0: begin
           for (int s = 0; s <= 9; s++) begin
@@ -1759,7 +1779,7 @@ module rss_tb;
           expect_order(f, pk);
           if (k == 4) other_flow_behind(g, t + 301, 2);
         end
-        default: begin
+        5: begin
           for (int s = 0; s <= 9; s++) begin
             pk = schedule(f, s, s % 4, t + 4 * s, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
             expect_order(f, pk);
@@ -1772,6 +1792,36 @@ module rss_tb;
           pk = schedule(f, 14, 3, t + 260, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
           expect_order(f, pk);
           other_flow_behind(g, t + 201, 1);
+        end
+        6: begin
+          // The flow expects 47, so the last slot of the run is slot 15
+          pk = schedule(f, 46, 0, t, STATUS_NEW_FLOW, 1'b0, 1'b0, 1'b0);
+          expect_order(f, pk);
+          for (int i = 0; i < 16; i++)
+            by_seq[48 + (7 * i) % 16] = schedule(f, 48 + (7 * i) % 16, i % 4, t + 60 + 6 * i, STATUS_IN_ORDER,
+                                                 1'b0, 1'b1, 1'b0);
+          by_seq[47] = schedule(f, 47, 1, t + 220, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+          by_seq[64] = schedule(f, 64, 2, t + 300, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+          for (int s = 47; s <= 64; s++) expect_order(f, by_seq[s]);
+        end
+        default: begin
+          // Case 7 expects 31 and leaves 46 out, case 8 expects 63 and leaves 64 out; the last
+          // released number is in slot 15 in both
+          expected = (k == 7) ? 31 : 63;
+          pk = schedule(f, expected - 1, 0, t, STATUS_NEW_FLOW, 1'b0, 1'b0, 1'b0);
+          expect_order(f, pk);
+          staged[0] = 1'b0;
+          for (int d = 1; d <= 16; d++) staged[d] = (k == 7) ? (d != 15) : (d != 1);
+          for (int d = 1; d <= 16; d++)
+            if (staged[d]) begin
+              pk = schedule(f, expected + d, (d + 1) % 4, t + 60 + 6 * ((5 * d) % 16), STATUS_IN_ORDER,
+                            !staged[d - 1], 1'b1, 1'b0);
+              expect_order(f, pk);
+            end
+          pk = schedule(f, expected + 17, 3, t + 220, STATUS_BEYOND, 1'b1, 1'b0, 1'b0);
+          expect_order(f, pk);
+          pk = schedule(f, expected + 18, 1, t + 300, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+          expect_order(f, pk);
         end
       endcase
     endfunction
@@ -1799,8 +1849,8 @@ module rss_tb;
       int race [12];
       int race_base [12];
       int age [2];
-      int drain [24];
-      int other [24];
+      int drain [36];
+      int other [36];
       int slow_base;
       rx_packet last;
       int arrivals [$];
@@ -1811,7 +1861,7 @@ module rss_tb;
       int timeout_first;
       int unsigned got [$];
       int k;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 80000;
       tready_always = 1'b1;
       rss_key = example_key();
       fast = find_flow(0, 0, -1, -1, 1'b1);
@@ -1822,6 +1872,10 @@ module rss_tb;
       for (int w = 0; w < 24; w++) begin
         drain[w] = find_flow(0, w % 4, -1, -1, 1'b1);
         other[w] = find_flow(0, w % 4, -1, -1, 1'b1);
+      end
+      for (int w = 24; w < 36; w++) begin
+        drain[w] = find_flow(0, w % 4, -1, -1, 1'b1);
+        other[w] = -1;
       end
       need_flow_words();
       program_key(rss_key);
@@ -1848,8 +1902,8 @@ module rss_tb;
       // Drains with the flow's next descriptor one cycle behind, every case in every bank, each in
       // a window of its own so that no other frame meets it at a port or a bank
       t = cycle + 2;
-      for (int w = 0; w < 24; w++) drain_case(w / 4, drain[w], other[w], t + 450 * w);
-      while (cycle < t + 450 * 24) @(posedge clk);
+      for (int w = 0; w < 36; w++) drain_case(w / 4, drain[w], other[w], t + 450 * w);
+      while (cycle < t + 450 * 36) @(posedge clk);
       wait_delivered(2000, "drains");
 
       // Two holes that never fill: the scan releases the run after the first, then the run
@@ -1999,10 +2053,18 @@ module rss_tb;
       bit [31:0] t1;
       bit [31:0] t2;
       int spanning;
+      int held_flow [4];
+      int filling_flow [4];
+      int drained_flow [4];
       watchdog_cycles = 80000;
       check_staged = 1'b0;
       rss_key = example_key();
       choose_flows(8, 0, 8);
+      for (int b = 0; b < 4; b++) begin
+        held_flow[b] = find_flow(0, b, -1, -1, 1'b1);
+        filling_flow[b] = find_flow(0, b, -1, -1, 1'b1);
+        drained_flow[b] = find_flow(0, b, -1, -1, 1'b1);
+      end
       need_flow_words();
       program_key(rss_key);
       program_tables();
@@ -2101,7 +2163,104 @@ module rss_tb;
         note($sformatf("%0d staged descriptors waited across the qm%0d stall", spanning, k));
         if (spanning == 0) fail($sformatf("no staged descriptor waited across the qm%0d stall", k));
       end
+
+      held_filler(held_flow, filling_flow);
+      throttled_drain(drained_flow);
       check_counters("backpressure");
+    endtask
+
+    // A gap filler waits in its bank behind a blocked stream while its context ages past the limit.
+    // Four descriptors of another flow in bank 0 and 2, and three in bank 1 and 3, fill the output
+    // register and three entries of each bank FIFO, so the timebase keeps running. The scan may
+    // release the context before or after the filler is handled, and each descriptor leaves once.
+    task automatic held_filler(int held_flow [4], int filling_flow [4]);
+      rx_packet early [4];
+      rx_packet filler [4];
+      rx_packet pk;
+      int unsigned got [$];
+      longint t;
+      t = cycle + 2;
+      for (int b = 0; b < 4; b++) begin
+        flow_checked[held_flow[b]] = 1'b0;
+        early[b] = schedule(held_flow[b], 1, b, t + 4 * b, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+        early[b].mask[127:122] = '0;
+      end
+      wait_taken(early[3]);
+      wait_cycles(40);
+      qm_mode[0] = 1;
+      qm_mode[1] = 1;
+      t = cycle + 2;
+      for (int b = 0; b < 4; b++)
+        for (int s = 0; s < 4 - b % 2; s++) begin
+          pk = schedule(filling_flow[b], s, b, t + 80 * (b % 2) + 4 * s, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+          expect_order(filling_flow[b], pk);
+        end
+      for (int b = 0; b < 4; b++) begin
+        filler[b] = schedule(held_flow[b], 0, (b + 1) % 4, t + 160 + 4 * b, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+        filler[b].mask[127:122] = '0;
+      end
+      while (cycle < t + 160 + 1024 + 2100 + 100) @(posedge clk);
+      qm_mode[0] = 0;
+      qm_mode[1] = 0;
+      wait_delivered(2000, "held filler");
+      for (int b = 0; b < 4; b++) begin
+        flow_checked[held_flow[b]] = 1'b1;
+        got = flow_received[held_flow[b]];
+        if (got.size() != 2) begin
+          fail($sformatf("held filler in bank %0d: %0d descriptors, expected 2", b, got.size()));
+        end else if (got[0] == filler[b].handle) begin
+          if (filler[b].seen_desc[127:122] != 6'b000000 || early[b].seen_desc[127:122] != 6'b010000)
+            fail($sformatf("held filler in bank %0d, filler first: %0s, then %0s", b, describe(filler[b].seen_desc),
+                           describe(early[b].seen_desc)));
+        end else if (early[b].seen_desc[127:122] != 6'b111000 || filler[b].seen_desc[127:122] != 6'b000001) begin
+          fail($sformatf("held filler in bank %0d, timeout first: %0s, then %0s", b, describe(early[b].seen_desc),
+                         describe(filler[b].seen_desc)));
+        end
+      end
+    endtask
+
+    // A drain run of sixteen behind a stream that the queue manager takes one descriptor from in
+    // every qm_period cycles, one bank at a time. The bank FIFO is full except just after each
+    // transfer, so the timebase moves only in those cycles.
+    task automatic throttled_drain(int drained_flow [4]);
+      rx_packet pk;
+      rx_packet held [16];
+      bit [31:0] t1;
+      bit [31:0] t2;
+      longint t;
+      longint taken;
+      int k;
+      qm_period = 100;
+      for (int b = 0; b < 4; b++) begin
+        k = b / 2;
+        t = cycle + 2;
+        pk = schedule(drained_flow[b], 0, b, t, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+        expect_order(drained_flow[b], pk);
+        for (int s = 2; s <= 17; s++)
+          held[s - 2] = schedule(drained_flow[b], s, s % 4, t + 20 + 4 * ((7 * s) % 16), STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+        while (held[0].t_first < 0 || held[15].t_first < 0) @(posedge clk);
+        wait_cycles(100);
+        qm_mode[k] = 1;
+        pk = schedule(drained_flow[b], 1, (b + 1) % 4, cycle + 2, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+        expect_order(drained_flow[b], pk);
+        for (int i = 0; i < 16; i++) expect_order(drained_flow[b], held[i]);
+        wait_cycles(100);
+        ring_read(TOP_NODE, REG_TIMEBASE, t1);
+        taken = delivered_total;
+        qm_mode[k] = 3;
+        wait_cycles(8 * qm_period);
+        qm_mode[k] = 1;
+        wait_cycles(100);
+        ring_read(TOP_NODE, REG_TIMEBASE, t2);
+        taken = delivered_total - taken;
+        note($sformatf("bank %0d: TIMEBASE moved %0d cycles over %0d throttled transfers", b, t2 - t1, taken));
+        if (taken == 0 || t2 - t1 > 4 * taken)
+          fail($sformatf("bank %0d drain behind a throttled qm%0d: TIMEBASE moved %0d cycles over %0d transfers", b, k,
+                         t2 - t1, taken));
+        qm_mode[k] = 0;
+        wait_cycles(100);
+      end
+      wait_delivered(2000, "throttled drain");
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2234,6 +2393,55 @@ module rss_tb;
           fail($sformatf("frame held across short reset %0d was taken at cycle %0d, tready rose at %0d", i,
                          held.t_first, tready_rise_edge[1 + i % 3]));
         if (held.t_out < 0) fail($sformatf("frame held across short reset %0d gave no descriptor", i));
+      end
+
+      // A ring write to port 0 waits out the clear after a core reset, and a ring reset comes while
+      // it waits. The write still lands, ring_out_ready rises only after it has, and a write sent in
+      // the first cycle after that lands after it.
+      core_reset_assert();
+      fork
+        core_reset_release(60);
+        discard_in_flight();
+        ring_send(1'b1, 0, REG_KEY + 3, 32'h5a5a_0003, 1'b0);
+      join
+      wait_cycles(4);
+      ring_reset_assert();
+      while (ring_cycle < ring_fall_edge + 4) @(posedge ring_clk);
+      ring_busy = 1'b0;
+      ring_reset_release();
+      ring_access(1'b1, 0, REG_KEY + 3, 32'h0ff0_1234, value, 1'b1);
+      note($sformatf("ring_out_ready rose %0.1f ns after the core reset was released",
+                     ring_ready_rise_time - core_release_time));
+      if (ring_ready_rise_time < core_release_time + 128 * period_ns)
+        fail($sformatf("ring_out_ready rose %0.1f ns after the core reset was released, while a write still waited for the clear",
+                       ring_ready_rise_time - core_release_time));
+      ring_expect(0, REG_KEY + 3, 32'h0ff0_1234, "KEY3 written in the first cycle after a ring reset met a waiting write");
+      ring_write(0, REG_KEY + 3, 32'h0);
+
+      // One-cycle core resets while every port takes frames back to back: nothing that the ports
+      // took before a reset comes out after it, and a frame offered across it is taken when tready
+      // rises
+      for (int i = 0; i < 4; i++) begin
+        for (int p = 0; p < 4; p++)
+          for (int n = 0; n < 12; n++) begin
+            pk = min_packet(zero_flow, 500 + 100 * i + 12 * p + n, p);
+            pk.mask[127:122] = '0;
+            pk.flow = -1;
+            register_packet(pk, 1'b0);
+            pk.earliest = cycle + 1;
+            push_packet(pk, 1'b0);
+          end
+        wait_cycles(10 + i);
+        core_pulse = 1;
+        while (core_pulse != 0) @(posedge clk);
+        discard_in_flight();
+        held = held_frame(zero_flow, 900 + i, i);
+        start = cycle;
+        while (held.t_out < 0 && cycle - start < 1000) @(posedge clk);
+        if (held.t_first != tready_rise_edge[i])
+          fail($sformatf("frame held across one-cycle reset %0d was taken at cycle %0d, tready rose at %0d", i,
+                         held.t_first, tready_rise_edge[i]));
+        if (held.t_out < 0) fail($sformatf("frame held across one-cycle reset %0d gave no descriptor", i));
       end
 
       // Flows are picked up again as new flows, and the indirection table was kept
@@ -2385,6 +2593,19 @@ module rss_tb;
       while (pk.t_first < 0) @(posedge clk);
     endtask
 
+    // Waits until every packet of the list has left, at most limit cycles
+    task automatic wait_all(rx_packet list [$], int limit, string what);
+      longint start;
+      int missing;
+      start = cycle;
+      foreach (list[i])
+        while (list[i].t_out < 0 && cycle - start < limit) @(posedge clk);
+      missing = 0;
+      foreach (list[i]) if (list[i].t_out < 0) missing++;
+      if (missing > 0) fail($sformatf("%0s: %0d of %0d descriptors missing after %0d cycles", what, missing,
+                                      list.size(), limit));
+    endtask
+
     function automatic void expect_order(int flow_index, rx_packet pk);
       flow_order[flow_index].push_back(pk.handle);
     endfunction
@@ -2422,6 +2643,15 @@ module rss_tb;
       int replace_status [12] = '{STATUS_NEW_FLOW, STATUS_NEW_FLOW, STATUS_NEW_FLOW, STATUS_IN_ORDER,
                                    STATUS_NEW_FLOW, STATUS_IN_ORDER, STATUS_NEW_FLOW, STATUS_IN_ORDER,
                                    STATUS_NEW_FLOW, STATUS_IN_ORDER, STATUS_NEW_FLOW, STATUS_NEW_FLOW};
+      int mirror_flow [12] = '{2, 3, 2, 0, 2, 2, 1, 2, 3, 1, 2, 3};
+      int mirror_seq [12] = '{3008, 4003, 3007, 1005, 3009, 3011, 2005, 3010, 4004, 2006, 3012, 4005};
+      int mirror_status [12] = '{STATUS_IN_ORDER, STATUS_NEW_FLOW, STATUS_IN_ORDER, STATUS_NEW_FLOW,
+                                 STATUS_IN_ORDER, STATUS_IN_ORDER, STATUS_NEW_FLOW, STATUS_IN_ORDER,
+                                 STATUS_NEW_FLOW, STATUS_IN_ORDER, STATUS_NEW_FLOW, STATUS_IN_ORDER};
+      int burst [4];
+      int expire [4][5];
+      rx_packet burst_held [4];
+      rx_packet loose [$];
       rx_packet last;
       longint at;
       int traffic [8];
@@ -2554,6 +2784,9 @@ module rss_tb;
       for (int b = 0; b < 4; b++)
         for (int i = 0; i < 17; i++) lonely[b][i] = find_flow(0, b, -1, -1, 1'b1);
       for (int i = 0; i < 8; i++) traffic[i] = find_flow(0, i % 4, -1, -1, 1'b1);
+      for (int b = 0; b < 4; b++) burst[b] = find_flow(0, b, -1, -1, 1'b1);
+      for (int b = 0; b < 4; b++)
+        for (int j = 0; j < 5; j++) expire[b][j] = find_flow(0, b, -1, -1, 1'b1);
       word_limit = 0;
       need_flow_words();
       program_key(rss_key);
@@ -2636,7 +2869,9 @@ module rss_tb;
       expect_order(timeout_flow, pk);
       wait_cycles(60);
 
-      // No free context: sixteen flows of each bank stage, and a seventeenth leaves at once
+      // No free context: sixteen flows of each bank stage, and a seventeenth leaves at once, each
+      // time it comes one ahead of its expected number; its numbers come from one port, so they
+      // reach the bank in order
       at = cycle + 20;
       for (int i = 0; i < 16; i++)
         for (int b = 0; b < 4; b++) begin
@@ -2648,9 +2883,13 @@ module rss_tb;
       for (int b = 0; b < 4; b++) begin
         pk = schedule(lonely[b][16], 15, b, at + 10 * b, STATUS_NO_CONTEXT, 1'b0, 1'b0, 1'b0);
         expect_order(lonely[b][16], pk);
-        pk = schedule(lonely[b][16], 16, (b + 1) % 4, at + 50 + 10 * b, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+        for (int i = 0; i < 70; i++) begin
+          pk = schedule(lonely[b][16], 17 + 2 * i, b, at + 10 * b + 2 + 2 * i, STATUS_NO_CONTEXT, 1'b0, 1'b0, 1'b0);
+          expect_order(lonely[b][16], pk);
+        end
+        pk = schedule(lonely[b][16], 156, (b + 1) % 4, at + 250 + 10 * b, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
         expect_order(lonely[b][16], pk);
-        pk = schedule(lonely[b][16], 0, (b + 2) % 4, at + 100 + 10 * b, STATUS_LATE, 1'b0, 1'b0, 1'b0);
+        pk = schedule(lonely[b][16], 0, (b + 2) % 4, at + 300 + 10 * b, STATUS_LATE, 1'b0, 1'b0, 1'b0);
         expect_order(lonely[b][16], pk);
       end
       // Every context of every bank then ages out: 1 leaves with gap and timeout, 0 is late, 2 in order
@@ -2700,7 +2939,93 @@ module rss_tb;
           at += 12;
           last = pk;
         end
+      // The mirror image: C holds a context in way 1, so D can only replace B in way 0 and the
+      // alternation stays at way 0, which A then takes. When C holds a context again and the
+      // alternation points at way 1, B can only replace A, and D's next free replacement still
+      // takes way 1.
+      at += 40;
+      for (int step = 0; step < 12; step++)
+        for (int b = 0; b < 4; b++) begin
+          pk = schedule(replace[b][mirror_flow[step]], mirror_seq[step], (step + b + 2) % 4, at,
+                        mirror_status[step], 1'b0, step == 0 || step == 5, 1'b0);
+          if (step == 0) slots[b][0] = pk;
+          else if (step == 5) slots[b][1] = pk;
+          else expect_order(replace[b][mirror_flow[step]], pk);
+          if (step == 2) expect_order(replace[b][2], slots[b][0]);
+          if (step == 7) expect_order(replace[b][2], slots[b][1]);
+          at += 12;
+          last = pk;
+        end
       wait_taken(last);
+
+      // Counters past their low byte
+      // Copies of a number behind the expected one, copies of a staged number and descriptors of a
+      // third flow in a set whose two flows hold contexts each have one outcome whatever their
+      // order, so they stay out of their flows' delivery order and come from every port.
+      program_timeout(16384);
+      at = cycle + 20;
+      for (int b = 0; b < 4; b++) begin
+        pk = schedule(burst[b], 0, b, at, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+        expect_order(burst[b], pk);
+        burst_held[b] = schedule(burst[b], 2, b, at + 4, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+      end
+      first = schedule(group[0], 3, 0, at + 20, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+      second = schedule(group[1], 3, 1, at + 24, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+      wait_taken(second);
+      wait_cycles(40);
+      at = cycle + 2;
+      loose.delete();
+      for (int i = 0; i < 300; i++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (i < 60) loose.push_back(schedule(burst[b], 0, (i + b) % 4, at, STATUS_LATE, 1'b0, 1'b0, 1'b0));
+          if (i < 75) loose.push_back(schedule(burst[b], 2, (i + b + 1) % 4, at, STATUS_DUPLICATE, 1'b0, 1'b0, 1'b0));
+        end
+        loose.push_back(schedule(group[2], i, (i + 2) % 4, at, STATUS_SET_FULL, 1'b0, 1'b0, 1'b0));
+        at += 4;
+      end
+      foreach (loose[i]) loose[i].flow = -1;
+      wait_all(loose, 4000, "late, duplicate and set-full copies");
+
+      // Then a chain of numbers each 17 ahead, from one port so that they stay in order
+      at = cycle + 2;
+      for (int b = 0; b < 4; b++) begin
+        pk = schedule(burst[b], 1, b, at, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+        expect_order(burst[b], pk);
+        expect_order(burst[b], burst_held[b]);
+        for (int i = 0; i < 75; i++) begin
+          pk = schedule(burst[b], 20 + 18 * i, b, at + 20 + 2 * i, STATUS_BEYOND, 1'b1, 1'b0, 1'b0);
+          expect_order(burst[b], pk);
+        end
+      end
+      pk = schedule(group[0], 2, 2, at, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+      expect_order(group[0], pk);
+      expect_order(group[0], first);
+      pk = schedule(group[1], 2, 3, at + 4, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+      expect_order(group[1], pk);
+      expect_order(group[1], second);
+      wait_taken(pk);
+
+      // Twenty contexts hold 1 to 15 behind a hole at 0, and each leaves as one timeout run
+      program_timeout(1024);
+      at = cycle + 20;
+      loose.delete();
+      for (int j = 0; j < 5; j++)
+        for (int b = 0; b < 4; b++)
+          for (int s = 1; s <= 15; s++) begin
+            pk = schedule(expire[b][j], s, (s + j) % 4, at, STATUS_IN_ORDER, s == 1, 1'b1, 1'b1);
+            expect_order(expire[b][j], pk);
+            loose.push_back(pk);
+            at += 1;
+          end
+      wait_all(loose, 1024 + 2048 + 1000, "timeout runs of fifteen");
+      at = cycle + 2;
+      for (int j = 0; j < 5; j++)
+        for (int b = 0; b < 4; b++) begin
+          pk = schedule(expire[b][j], 16, (j + b) % 4, at, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+          expect_order(expire[b][j], pk);
+          at += 3;
+        end
+      wait_taken(pk);
 
       // The timebase stops while a bank output FIFO is full
       qm_mode[0] = 1;
