@@ -60,10 +60,10 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
      - With ``qm0_ready`` low for 1,500 cycles and a 1,000-cycle timeout, a flow drained with a
        gap flag while its missing packet waited in a port FIFO.
      - high
-     - The timebase stops while any bank output FIFO is full. TIMEOUT takes 2,048 to 1,048,575
-       timebase cycles and resets to 4,096, and its smallest legal value exceeds the about
-       1,540 cycles that the banks take to empty a full 128-entry port FIFO (Interface,
-       Contexts and timeout).
+     - The timebase stops while any bank output FIFO is full and after every cycle in which
+       the queue manager refused a descriptor. TIMEOUT takes 4,096 to 1,048,575 timebase
+       cycles and resets to 4,096, twice the about 2,050 cycles that the banks were measured to
+       take to empty a full 128-entry port FIFO (Interface, Contexts and timeout).
      - ``backpressure``
    * - R6
      - Both banks of a pair needed the one write port of their context store in the same cycle,
@@ -211,3 +211,68 @@ covers it (R1 to R15 from the first review, S1 to S6 from the second).
        context reads and same-set holds (Specification, Throughput).
      - ``workload`` (335 Gb/s on the slowest port with about 36% of descriptors staged,
        against at least 200)
+
+Review of the split bank pipeline
+---------------------------------
+
+The compare stage was split in two after the first placement (Bank pipeline). A reviewer who
+had no part in it read only the requirements, the Interface and the Bank pipeline and worked
+cases through them. Each finding was then reproduced against the RTL with a directed
+simulation that reaches the exact cycle. Rows P2 and P4 were faults of the RTL, and the others
+were gaps of the document that the RTL already handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A stage waits in CTX for the context-store write port while a stage of the same context
+       moves in behind it, or writes at the edge that samples the next one's read. Under the
+       document's replacement rules the second keeps the old bitmap and orphans a slot.
+     - high
+     - The RTL merges every CTX write into the word of the item behind it, whether that item
+       holds, moves or has its read still ungranted, and a read sampled at an edge sees the
+       write loaded at that edge. The Bank pipeline now states that rule. No RTL change.
+     - directed simulation of both edges, which fails on the two narrower rules the reviewer
+       assumed; ``reorder`` and ``random``
+   * - P2
+     - ``qm0_ready`` held low with bank 0's FIFO at three and a gap fill waiting for room for
+       two, so no FIFO is ever full. The timebase ran 6,000 cycles and a bank 2 context timed
+       out, its filler then leaving as late.
+     - medium
+     - The timebase also stops after every cycle in which the queue manager refused a
+       descriptor, detected from flops (Interface, Contexts and timeout). Fixed in the RTL.
+     - directed simulation (timebase 284 before and after the stall); ``backpressure``
+   * - P3
+     - The scan's age test takes the low half of the timebase in one cycle and the high half
+       in the next, so a carry between them overstates the age by 2,048.
+     - medium
+     - Both halves come from one sample of the timebase in the RTL. The Bank pipeline says so.
+     - unit simulation of the context store across a carry (ages 1, 2,047, 2,048 and 2,049)
+   * - P4
+     - The scan reads a context in the cycle it is allocated, before its first write, and
+       issues a timeout command from the previous owner's word.
+     - low
+     - A written mask per bank qualifies every scan read. The stale command was already
+       cancelled by the timestamp test, so nothing changed at the pins. Fixed in the RTL.
+     - directed simulation (no spurious command in it or in the ten bench runs)
+   * - P5
+     - Macro pins were budgeted as flop endpoints, and the read address of the flow macro and
+       the slot macro pins were left out of the timing table.
+     - low
+     - The Bank pipeline's timing table lists every macro pin with its placed figure, each
+       against 920 ps (the derates act on cell delays, not on the macro's setup).
+     - placement of the top (runs table)
+   * - P6
+     - With both banks of a pair saturated a turn of the arbiter costs up to four bank cycles,
+       so a full port FIFO takes about 2,050 cycles to empty, equal to the old minimum TIMEOUT
+       of 2,048.
+     - low
+     - The smallest legal TIMEOUT is now 4,096, the reset value (Interface, Contexts and
+       timeout).
+     - measured cycles per turn in a directed simulation; ``timeout``

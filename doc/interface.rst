@@ -399,8 +399,9 @@ freed when its last staged descriptor is released. Its age counts from the momen
 oldest gap became the oldest, so the timestamp is written when the context is allocated and
 again whenever E moves while descriptors stay staged.
 
-The timebase counts core cycles and stops in every cycle in which any bank output FIFO is full,
-so back-pressure from the queue manager never ages a context. A context whose age exceeds the
+The timebase counts core cycles. It stops in every cycle in which any bank output FIFO is full,
+and in every cycle after one in which a ``qmK_valid`` was 1 and its ``qmK_ready`` was 0, so
+back-pressure from the queue manager never ages a context. A context whose age exceeds the
 timeout limit is released by the timeout scan. E jumps to the lowest staged number, which is
 delivered with the gap bit. The consecutive staged numbers after it follow, and the run stops
 at the next hole. Every descriptor of that run has the timeout bit. If descriptors remain, the
@@ -408,14 +409,14 @@ context's age starts again from that moment. The scan looks at every context of 
 least once in 2,048 cycles, so a context is released at most about 2,100 timebase cycles
 after its age passes the limit.
 
-The limit is the register TIMEOUT of the top node. Its legal range is 2,048 to 1,048,575
+The limit is the register TIMEOUT of the top node. Its legal range is 4,096 to 1,048,575
 timebase cycles, and it resets to 4,096. The smallest legal value exceeds the time the banks
 take to empty a full 128-entry port FIFO. Each of the four ports gets at least every fourth turn
-of a bank's arbiter, and a turn costs at most about three bank cycles once staging, drains,
-same-set holds and context-store stalls are counted, so a full FIFO empties in about 1,540
-cycles. A smaller value
-gives false gap flags under load. Timestamps are 21 bits wide, so every legal value is far from
-their wrap.
+of a bank's arbiter. With both banks of a pair saturated and most descriptors staged, a turn was
+measured at up to about four bank cycles once staging, drains, same-set holds and
+context-store stalls are counted, so a full FIFO empties in about 2,050 cycles, and the smallest
+legal value leaves a factor of two. A smaller value can give false gap flags under load.
+Timestamps are 21 bits wide, so every legal value is far from their wrap.
 
 Output streams
 ~~~~~~~~~~~~~~

@@ -110,8 +110,9 @@ Registers of a bank
    * - register
      - contents
    * - IN, spare
-     - valid, command bit, descriptor [121:0], which for a command holds context, set, way and
-       the timestamp that the scan found (bits [45:25])
+     - valid, command bit, descriptor [121:0]. A command holds its context in bits [3:0], its way
+       in bit 4, the timestamp that the scan found in bits [45:25] and its set in bits [73:66],
+       where a descriptor has its set, and 0 in every other bit.
    * - RD, CA
      - valid, command bit, descriptor
    * - set word
@@ -137,9 +138,11 @@ Registers of a bank
      - active-context mask (16 bits), replacement pointer
    * - in ``context_store``
      - WRC and WRCL of each bank, registered write-ready of each bank, registered bypass selects,
-       scan pointer, wait counter, and the scan's read, check and test registers
+       the written mask of each bank with the WRC loads of the last edge, scan pointer, wait
+       counter, and the scan's read, check and test registers
    * - in ``qm_merge``
-     - four-entry FIFO of each bank with its count, output register
+     - four-entry FIFO of each bank with its count, output register, and the output register's
+       valid bit and both read pointers of the cycle before
 
 Flow table
 ----------
@@ -188,8 +191,10 @@ Hazards
 The flow table's writers are CB, as it moves on, and a drain run's commit in CTX. An item may
 write in CB unless it is a descriptor whose hit way stages into its context (1 to 16 ahead with
 a context) or is late (d of 32,768 or more). A command counts as a writer, because its run
-commits later. A run's commit is due while a gap fill whose next slot is taken is in its
-deciding cycle, and while a timeout command has not yet started its drain.
+commits later. A run's commit is due from the cycle in which a gap fill whose next slot is taken
+enters CTX up to and including the cycle in which its run starts, so also in every cycle in which
+it waits there for FIFO room or the WRC port. For a timeout command it is due from the cycle in
+which the command enters CTX up to and including the cycle in which it starts its run or leaves.
 
 - The item in CA waits (CA hazard) while the item in CB has the same set and may write, or while
   CTX has the same set and a commit due.
@@ -276,8 +281,10 @@ it. Each stage moves on when the next one takes its item:
 
 IN has a spare entry. The crossbar's arbiter grants a bank when its spare entry is empty and no
 timeout command waits, so the acceptance comes from a flop. A descriptor granted while IN cannot
-move waits in the spare entry and enters IN next. A timeout command enters the same way, ahead of
-the ports at the next free turn.
+move waits in the spare entry and enters IN next. A timeout command is taken, ahead of the ports,
+only in a cycle in which the spare entry is empty, and no port is granted in that cycle. It goes
+into IN when IN is free and into the spare entry otherwise. A command therefore never shares the
+spare entry with a descriptor, and while a descriptor waits there the command waits in the store.
 
 Context stage
 -------------
@@ -307,21 +314,31 @@ context as it moves from CA into CB, whatever d is. The store grants its read po
 requester a cycle, in this priority: the forced scan read (63 cycles without a scan read), a
 retry from CB (the two banks alternating), a request from CA (the two banks alternating), and a
 free scan read. A granted read's word arrives in the next cycle. An item in CB whose read lost
-retries in every cycle until it is granted, and it does not move into CTX before its word has
-arrived. It may move in the cycle the word arrives.
+retries in every cycle until it is granted or a write of CTX is merged into it (see Context
+bypass), and it does not move into CTX before it has its word. It may move in the cycle the word
+arrives.
 
 Context bypass
 ~~~~~~~~~~~~~~
 
-The store's read data is the first match of the bank's WRC (a write still waiting for the port),
-WRCL (the write that reached the macro at the edge of the read) and the macro's data. Both
-matches are worked out at the edge of the read and registered.
+A read sampled at e(y) returns, in cycle y + 1, the first match of three sources: the bank's WRC
+as it is loaded at e(y), WRCL (the write that reaches the macro at e(y), for which the macro
+returns X) and the macro's data. Both matches are made against the state that WRC and the write
+port take at e(y) and are registered there, so a write loaded into WRC at the very edge of the
+read is returned.
 
-The word that CB holds is replaced when CTX writes the same context at an edge where CB holds,
-or in the same cycle that CB's word arrives, because CB's read was sampled before that write.
-This covers only the writes that CTX makes in its deciding cycle. A run's commit needs no such
-replacement, because the only items that want its context are of its own flow and wait in CA
-until the commit is made.
+A write that CTX makes in its deciding cycle y (a stage, a stage into a new context, or a gap fill
+whose next slot is empty) is merged into the word of the item in CB when that item wants the same
+context. This holds whether CB holds at e(y) or moves into CTX at e(y), and whether CB's word was
+registered in an earlier cycle, arrives in cycle y or has not been read yet. When CB moves at e(y),
+CTX loads the written word in place of CB's own. When CB holds, the written word replaces CB's
+word, and a read that has not been granted is no longer retried. A read granted in cycle y returns
+the written word through WRC. With the read bypass, every write to a context reaches the next
+item that wants that context, whichever edge the two meet at.
+
+A run's commit is never merged into CB. Every item that wants the run's context is of the run's
+flow, and it is held in CA while the commit is due (see Hazards), so it reads the context after
+the commit has been loaded into WRC.
 
 Work in CTX
 ~~~~~~~~~~~
@@ -367,6 +384,12 @@ then decides from flops, in phases.
    * - timeout, third cycle
      - run start, or leave if not expired
      - the run
+
+Every WRC load is a whole 46-bit word written with a mask of all ones, built from CTX's own
+context word with the fields in the table replaced. CTX's word stays current while the item waits
+in CTX, because nothing else writes that context meanwhile: the other bank of the pair owns other
+addresses, the scan never writes, and the items of the same flow behind it cannot write before it
+leaves.
 
 The slot macro address is {context, slot}. The slot is written only after the bitmap test, so a
 duplicate never overwrites a staged descriptor. An item waits in CTX while it lacks room in the
@@ -472,13 +495,26 @@ visits every context at least once in 2,048 cycles. One scan read is in flight a
 its read to its age test, so an idle store reads a context every fourth cycle. The scan's read
 data goes through the same bypass as a bank's.
 
-The scan registers the word it read (check), then takes the age in two halves: in the next
-cycle it subtracts and compares the low 11 bits of timebase and timestamp, and in the cycle
-after it subtracts the high 10 bits with the low half's borrow and compares them with the limit.
-A context whose bit in the active-context mask is set, whose bitmap is not zero and whose age
-(timebase minus timestamp, modulo 2^21) exceeds TIMEOUT gives its bank a timeout command with
-the context, the flow's set and way, and the timestamp it read. The scan does not read while the
-bank that its pointer names already has a command, so no result is lost.
+The scan registers the word it read (check), then takes the age in two halves. In the next cycle
+it subtracts and compares the low 11 bits of timebase and timestamp, and registers the high 10
+bits of the timebase beside the result, so both halves are taken from the count of that one
+cycle. In the cycle after, it subtracts the high halves with the low half's borrow and compares
+them with the limit. A context gives its bank a timeout command with the context, the flow's set
+and way, and the timestamp it read, when its bitmap is not zero, its age (timebase minus
+timestamp, modulo 2^21) exceeds TIMEOUT, and its word belongs to its present allocation. The
+scan does not read while the bank that its pointer names already has a command, so no result is
+lost.
+
+The last condition matters because an allocation sets the context's active bit at the edge where
+CB moves on, while its first write (the stage's WRC load) comes a cycle or more later. A scan read
+in between returns the word of the context's previous owner, or a never-written word after
+power-up, with a stale timestamp. The store therefore keeps a written mask for each bank. A WRC
+load with a context's index at e(y) sets the context's bit at e(y + 1), and the bit is cleared at
+the end of every cycle in which the context's active bit is clear. The context counts as current
+in a cycle when its written and active bits are both set, and its word is used only if it is
+current in the cycle its read data arrives and in the two cycles after. The mask is set a cycle
+late to keep it off the banks' write path, which costs nothing, because a context's age is near
+zero just after its first write.
 
 The command enters IN ahead of the ports at the next free turn. In CA it checks that the way is
 valid and active with the same context, and is dropped if not. In CTX it goes on only if the
@@ -492,7 +528,13 @@ CB writes nothing for a command.
 The timebase is a 21-bit count of core cycles in ``top_registers``, kept as three 7-bit parts
 whose carries are registered flags of the parts below, so it counts exactly like a plain
 counter. It does not advance in a cycle where any of the four bank output FIFOs holds four
-entries.
+entries, nor in a cycle that follows one in which the queue manager refused a stream
+(``qmK_valid`` 1 and ``qmK_ready`` 0). The second rule is needed because a bank can wait for FIFO
+room with its FIFO at three. A gap fill that starts a run needs room for two, so while its
+stream is held off that FIFO never fills, and without the second rule the contexts of every
+bank would age. ``qm_merge`` sees the refusal a cycle later from flops alone, as an output
+register that was and still is valid with neither FIFO popped, so ``qmK_ready``, which starts the
+longest path of the top, gets no extra load.
 
 Output
 ------
@@ -520,8 +562,8 @@ From the synchronized release of ``rst_n`` the banks write zero into words 0 to 
 macros of every bank in parallel, one word a cycle. The clear takes 128 cycles. During it and
 during reset, ``desc_ready`` is 0, the banks take nothing, the scan is off and ``top_registers``
 gives no ``core_done``, so a ring access that waits completes after the clear. The descriptor
-slots and the context store are not cleared, because every context starts from an allocation and
-the active-context masks reset to 0.
+slots and the context store are not cleared, because every context starts from an allocation,
+and the active-context masks and the written masks reset to 0.
 
 The ordering counters are four bytes each. The low byte adds the events of the cycle, and a
 carry out of a byte reaches the next byte in the next cycle. A ring access waits while a carry
@@ -585,62 +627,149 @@ hand. A single flow that one bank must order alone now reaches 0.4 to 0.5 per cy
 0.67 to 1.0. Beyond drains take three cycles more than their runs and timeout commands two or
 three, and both are rare under the workload.
 
+The formula holds for one bank. When both banks of a pair are saturated, they also share the
+store's read and write ports and one output stream, and the cost of a turn rises.
+
+.. list-table:: Cycles a turn, both banks of a pair saturated or one bank alone (RTL simulation)
+   :header-rows: 1
+
+   * - pattern, in each bank
+     - pair
+     - one bank
+   * - one flow in order
+     - 2.00
+     - 2.00
+   * - one flow, pairs swapped
+     - 2.50
+     - 2.50
+   * - one flow, windows of 17 reversed (16 in 17 staged)
+     - 2.01
+     - 1.94
+   * - 16 flows, pairs swapped
+     - 2.79
+     - 1.50
+   * - 16 flows, windows of 9 reversed
+     - 3.46 to 3.48
+     - 1.88
+   * - 16 flows, windows of 17 reversed
+     - 3.93 to 4.01
+     - 2.02
+
+Timeout limit and port FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gap filler can wait behind a full port FIFO, so the timeout limit must exceed the time that FIFO
+takes to empty. In the worst case every one of its 128 entries is for one bank and the other three
+ports keep that bank busy, so the port gets every fourth turn and its FIFO empties in
+128 x 4 x T cycles, where T is the bank's cycles a turn. The timebase advanced in every cycle of
+the runs above, since no FIFO filled and no stream was refused, so all of those cycles count.
+With T of 3 the FIFO empties in 1,536 cycles, which the smallest legal limit of 2,048 covers. The
+last pattern above reaches T of 4.0, and its FIFO then empties in about 2,050 cycles, as long as
+that limit, so a filler behind it can be timed out falsely when TIMEOUT is set near 2,048. The
+reset value of 4,096 covers T up to 8.
+
 Timing
 ------
 
-These figures come from a flat synthesis with the flow's Yosys and ABC settings and the LVT SS
-Liberty, timed in OpenSTA with ideal clocks, no wires, a 1,000 ps clock, 30 ps uncertainty, a
-late derate of 1.09 on cells and 1.14 on the macros, and the netlist buffered for fanout and
-capacitance. They are estimates, and the macro figures rest on typical-only views. Placement
-added about 200 ps to such figures on the earlier pipeline.
+The flat figures come from a synthesis of ``rss_top`` with the partitions as their abstract,
+using the flow's Yosys and ABC settings and the LVT SS Liberty, timed in OpenSTA with ideal
+clocks, no wires, a 1,000 ps clock, 30 ps uncertainty, a late derate of 1.09 on cells and 1.14
+on the macros, and the netlist buffered for fanout and capacitance. The placed figures come from
+the placed top at SS under the flow's own constraints, with placement parasitics and ideal
+clocks. That placement predates the scan's written masks and the timebase's stop on a refused
+stream, so those two rows have no placed figure yet. All are estimates, and the macro figures
+rest on typical-only views. ABC maps the whole flat netlist anew after any change, so a group
+that a change does not touch can move by about 45 ps between runs.
 
-.. list-table:: Worst arrival per endpoint group
+The required time at every macro pin is 920 ps, which is 1,000 ps less the 30 ps uncertainty and
+the 50 ps setup of the macro views. The long-life set-up derates cell delays and leaves the setup
+values of the checks as the Liberty gives them. At a flop the required time is 935 to 952 ps,
+depending on the slew at its data pin.
+
+.. list-table:: Worst arrival per endpoint group, over all banks and stores
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 52 16 16 16
 
    * - endpoint group
-     - earlier pipeline
-     - this pipeline
+     - flat
+     - placed
      - required
    * - flow macro write data
-     - 1,102 ps
-     - 665 ps
+     - 680 ps
+     - 804 ps
      - 920 ps
+   * - flow macro read address and enable, at the end of the stall chain
+     - 654 ps
+     - 751 ps
+     - 920 ps
+   * - flow macro write address and enable
+     - 516 ps
+     - 572 ps
+     - 920 ps
+   * - slot macro address, enable, write enable and write data
+     - 393 ps
+     - 497 ps
+     - 920 ps
+   * - context macro read address and enable
+     - 567 ps
+     - 717 ps
+     - 920 ps
+   * - context macro write port
+     - 313 ps
+     - 400 ps
+     - 920 ps
+   * - IN and spare entry, at the end of the stall chain
+     - 622 ps
+     - 770 ps
+     - 935 to 952 ps
    * - W1 and the set word
-     - 1,078 ps
-     - 636 ps
-     - about 950 ps
+     - 653 ps
+     - 773 ps
+     - 935 to 952 ps
    * - active-context mask and releases
-     - 1,128 ps
-     - 618 ps
-     - about 950 ps
-   * - CTX registers (decision flags, rotated bitmap)
-     - 986 ps
-     - 620 ps
-     - about 950 ps
+     - 538 ps
+     - 633 ps
+     - 935 to 952 ps
+   * - CTX registers (decision flags, rotated bitmap, expected number)
+     - 624 ps
+     - 811 ps
+     - 935 to 952 ps
    * - drain engine
-     - 895 ps
-     - 531 ps
-     - about 950 ps
-   * - context store read address and bypass selects (top)
-     - 994 ps
-     - 672 ps
-     - about 950 ps
-   * - timeout commands (top)
-     - 1,096 ps
-     - 592 ps
-     - about 950 ps
-   * - ordering counters (top)
-     - 1,083 ps
-     - 463 ps
-     - about 950 ps
-   * - FIFO count from ``qmK_ready`` (500 ps port budget, top)
-     - 878 ps
+     - 519 ps
+     - 566 ps
+     - 935 to 952 ps
+   * - context store bypass selects
+     - 704 ps
+     - 768 ps
+     - 935 to 952 ps
+   * - scan pointer, after the read grant
+     - 607 ps
+     - 721 ps
+     - 935 to 952 ps
+   * - timeout commands and the scan's written masks
+     - 579 ps
+     - not placed
+     - 935 to 952 ps
+   * - timebase
+     - 516 ps
+     - not placed
+     - 935 to 952 ps
+   * - ordering counters
+     - 483 ps
+     - 554 ps
+     - 935 to 952 ps
+   * - output register, read pointers and turn of ``qm_merge``
+     - 638 ps
+     - 797 ps
+     - 935 to 952 ps
+   * - FIFO count from ``qmK_ready`` (500 ps port budget)
      - 701 ps
-     - about 950 ps
+     - 872 ps
+     - 933 ps
 
-The bank alone has no register endpoint later than 636 ps. The top without its partitions has
-none later than 701 ps, and that one follows the 500 ps input budget of ``qmK_ready``.
+The latest placed endpoint is the FIFO count from ``qmK_ready``, whose path starts at the 500 ps
+input budget, and it sets the top's worst slack at this stage (61 ps). The stop of the timebase
+on a refused stream is therefore taken from flops and puts no load on ``qmK_ready``.
 
 Model notes
 -----------
@@ -649,7 +778,8 @@ A cycle model needs these state elements for one bank pair: IN with its spare en
 its set word, W1, CB with its context word and flags, CTX with its phase and flags, the drain
 engine, the active-context mask and the replacement pointer, the FIFO count, WRC and WRCL of both
 banks, the registered write-ready and bypass selects of the store, the round-robin bits of both
-store ports, the timeout commands and the scan's pointer, wait counter and in-flight stages. The
+store ports, the timeout commands, the scan's pointer, wait counter and in-flight stages, the
+written masks, and the stream's output valid bit and read pointers of the cycle before. The
 movement of each stage and both hazards are evaluated first in a cycle, from state, then the
 context read grant and the CTX decision, and all registers update at the edge. The word of a
 flow-table or context read that meets a write to the same word at the same edge is unknown, so

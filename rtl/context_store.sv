@@ -5,7 +5,8 @@
 // request and a free scan read; the write port serves the two banks' pending writes (WRC) in
 // turn. Read data goes through a bypass of WRC and of the last write. The scan registers the word
 // it read, takes its age and compares it with the limit in two more cycles, and an expired
-// context becomes a timeout command for its bank, which carries the timestamp it found.
+// context that was written since its allocation becomes a timeout command for its bank, which
+// carries the timestamp it found.
 
 module context_store (
   input  logic             clk,
@@ -210,6 +211,29 @@ module context_store (
     assign wrc_word[b]  = word;
   end
 
+  // Contexts written since their allocation
+  // A context's word belongs to its present allocation only from its first write, which can come
+  // some cycles after the active bit is set. The mask is set from the WRC loads a cycle late, off
+  // the banks' write path, and is cleared while the active bit is clear. A context is never
+  // expired in the first cycles of an allocation, so the late set costs nothing.
+  logic [1:0]       write_seen;
+  logic [1:0][15:0] written;
+  logic [31:0]      current_flat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_seen <= 2'b00;
+      written    <= '0;
+    end else begin
+      write_seen <= write_valid;
+      for (int b = 0; b < 2; b++) begin
+        written[b] <= (written[b] | ({15'd0, write_seen[b]} << wrc_index[b])) & active[b];
+      end
+    end
+  end
+
+  assign current_flat = {written[1] & active[1], written[0] & active[0]};
+
   logic wrcl_clock;
 
   clock_gate u_wrcl_gate (
@@ -292,14 +316,16 @@ module context_store (
 
   // Scan result
   // Only one scan read is in flight, from its read to its age test, so no result is lost while
-  // its bank still has a command waiting.
+  // its bank still has a command waiting. The word counts only if its context was written in the
+  // present allocation at the read and stays so up to the test, since an allocation made around
+  // the read leaves the previous owner's word or a never-written one in the macro.
   logic [4:0]  check_address;
   logic [20:0] check_stamp;
   logic        check_staged;
   logic [8:0]  check_flow;
   logic        check_clock;
-  logic        check_active;
-  logic [31:0] active_flat;
+  logic        check_current;
+  logic        age_current;
   logic [11:0] age_low;
   logic [10:0] limit_low;
   logic        low_over;
@@ -323,6 +349,7 @@ module context_store (
     check_stamp   <= read_word[45:25];
     check_staged  <= |read_word[15:0];
     check_flow    <= read_word[24:16];
+    check_current <= current_flat[read_address_last];
   end
 
   clock_gate u_age_gate (
@@ -333,22 +360,22 @@ module context_store (
   );
 
   // The age test is split at bit 11, so that no carry runs through 21 bits in one cycle: the low
-  // half is subtracted and compared in one cycle, and the high half in the next.
+  // half is subtracted and compared in one cycle, and the high half in the next. The timebase's
+  // high half is registered in the first cycle, so both halves come from the same count.
   assign age_low    = {1'b0, timebase[10:0]} - {1'b0, check_stamp[10:0]};
   assign limit_low  = timeout_limit[10:0];
   assign limit_high = {1'b0, timeout_limit[19:11]};
 
   always_ff @(posedge age_clock) begin
-    low_over   <= age_low[10:0] > limit_low;
-    low_borrow <= age_low[11];
-    time_high  <= timebase[20:11];
-    stamp_high <= check_stamp[20:11];
+    low_over    <= age_low[10:0] > limit_low;
+    low_borrow  <= age_low[11];
+    time_high   <= timebase[20:11];
+    stamp_high  <= check_stamp[20:11];
+    age_current <= check_current & current_flat[check_address];
   end
 
   assign age_high     = time_high - stamp_high - {9'd0, low_borrow};
-  assign active_flat  = active;
-  assign check_active = active_flat[check_address];
-  assign scan_expired = scan_test & check_active & check_staged &
+  assign scan_expired = scan_test & age_current & current_flat[check_address] & check_staged &
                         ((age_high > limit_high) | ((age_high == limit_high) & low_over));
 
   always_ff @(posedge clk) begin

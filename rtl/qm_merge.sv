@@ -3,8 +3,9 @@
 // Each bank pushes into a four-entry FIFO of its own, and the output register takes the head of
 // one FIFO whenever it is empty or taken by the queue manager, alternating between the banks when
 // both have a descriptor. The FIFO counts go back to the banks, which push only into room they
-// have counted, and a full FIFO stops the timebase. qm_ready arrives late in the cycle, so it
-// only chooses between count values prepared without it.
+// have counted. A full FIFO, and a refusal by the queue manager in the cycle before, stop the
+// timebase. qm_ready arrives late in the cycle, so it only chooses between count values prepared
+// without it.
 
 module qm_merge (
   input  logic              clk,
@@ -18,7 +19,8 @@ module qm_merge (
 
   output logic [127:0]      qm_desc,
   output logic              qm_valid,
-  input  logic              qm_ready
+  input  logic              qm_ready,
+  output logic              stalled
 );
 
   logic [1:0][1:0] write_pointer;
@@ -99,6 +101,26 @@ module qm_merge (
       end
     end
   end
+
+  // Refusal by the queue manager
+  // A bank can wait for FIFO room with its FIFO short of full (a run needs room for two), so a
+  // refusal stops the timebase too. It is seen a cycle later from flops alone: the output register
+  // was and still is valid, and neither FIFO was popped. qm_ready gets no extra load, because it
+  // starts the longest path of the top.
+  logic            valid_before;
+  logic [1:0][1:0] pointer_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_before   <= 1'b0;
+      pointer_before <= '0;
+    end else begin
+      valid_before   <= qm_valid;
+      pointer_before <= read_pointer;
+    end
+  end
+
+  assign stalled = valid_before & qm_valid & (read_pointer == pointer_before);
 
   logic output_clock;
 

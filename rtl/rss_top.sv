@@ -226,6 +226,7 @@ module rss_top (
   logic [3:0][127:0]  push_descriptor;
   logic [3:0][2:0]    fifo_count;
   logic [3:0]         fifo_full;
+  logic [1:0]         stream_stalled;
   logic [3:0]         stage_event;
   logic [3:0][2:0]    push_status;
   logic [3:0]         push_timeout;
@@ -307,7 +308,8 @@ module rss_top (
     .fifo_full       (fifo_full[1:0]),
     .qm_desc         (qm0_desc),
     .qm_valid        (qm0_valid),
-    .qm_ready        (qm0_ready)
+    .qm_ready        (qm0_ready),
+    .stalled         (stream_stalled[0])
   );
 
   qm_merge u_qm1 (
@@ -320,7 +322,8 @@ module rss_top (
     .fifo_full       (fifo_full[3:2]),
     .qm_desc         (qm1_desc),
     .qm_valid        (qm1_valid),
-    .qm_ready        (qm1_ready)
+    .qm_ready        (qm1_ready),
+    .stalled         (stream_stalled[1])
   );
 
   // Top ring node and registers
@@ -366,6 +369,7 @@ module rss_top (
     .push_timeout    (push_timeout),
     .stage_event     (stage_event),
     .fifo_full       (fifo_full),
+    .stream_stalled  (stream_stalled),
     .timebase        (timebase),
     .timeout_limit   (timeout_limit)
   );

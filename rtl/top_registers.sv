@@ -21,6 +21,7 @@ module top_registers (
   input  logic [3:0]      push_timeout,
   input  logic [3:0]      stage_event,
   input  logic [3:0]      fifo_full,
+  input  logic [1:0]      stream_stalled,
 
   output logic [20:0]     timebase,
   output logic [19:0]     timeout_limit
@@ -53,14 +54,15 @@ module top_registers (
 
   // Timebase
   // Three 7-bit parts, each carrying into the next with a flag registered when the lower parts
-  // turn all ones, so no carry runs through all 21 bits in one cycle.
+  // turn all ones, so no carry runs through all 21 bits in one cycle. It stands still while a bank
+  // FIFO is full and in each cycle after the queue manager refused a stream.
   logic       advance;
   logic [6:0] low_next;
   logic [6:0] middle_next;
   logic       low_full;
   logic       middle_full;
 
-  assign advance     = ~|fifo_full;
+  assign advance     = ~|fifo_full & ~|stream_stalled;
   assign low_next    = timebase[6:0] + {6'd0, advance};
   assign middle_next = timebase[13:7] + {6'd0, advance & low_full};
 
