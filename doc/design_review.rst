@@ -276,3 +276,36 @@ were gaps of the document that the RTL already handled.
      - The smallest legal TIMEOUT is now 4,096, the reset value (Interface, Contexts and
        timeout).
      - measured cycles per turn in a directed simulation; ``timeout``
+
+Findings of the model checking
+------------------------------
+
+The Murphi models (Model checking) found two outcomes of the Interface rules that are still
+open. Both come from a flow that loses its way to a replacement and later misses in its set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - Flow 0's number 0 is delivered, two other flows replace it in its set, and a resent
+       copy of its 0 then misses, starts a new entry at E = 0 and is delivered in order a
+       second time.
+     - medium
+     - None yet. A miss cannot tell a new flow from a replaced one in a two-way table without
+       more state per set, such as a short history of evicted tags. The outcome stands as the
+       Interface states it, and the item is open.
+     - message model, trio configuration; no bench case yet
+   * - M2
+     - After such a replacement, flow 0's number 1 misses, starts at E = 0 and is staged to
+       wait for number 0, which left long before. It leaves only through the timeout with
+       false gap and timeout bits, once for every replacement within a flow's first 17 numbers.
+     - medium
+     - None yet, for the same reason. A set shared by three active flows costs one timeout
+       each time. The workload keeps at most two flows a set, so it does not meet it.
+     - message model, trio configuration; no bench case yet
