@@ -273,9 +273,10 @@ its word, it failed. Flow 0's number 1 in CB lost its read to the pair bank and 
 cycle where flow 0's number 2 staged into a new context, and the merge gave it the word, so it
 moved on. The retry's word for context 1 then arrived for flow 1's number 0, which had entered CB
 and lost its own read to that retry. Number 0 took context 1's bitmap as its own, its gap fill
-found no run, and flow 1's staged number 1 was never released. The text should say which of the
-two holds, and if CB may move in the merge cycle, that a retry granted in that cycle is dropped
-and the next item's own read is retried.
+found no run, and flow 1's staged number 1 was never released. The RTL was then read against
+this case: CB moves only with its word, and a merge counts from the next cycle, so a retry
+granted in the merge cycle belongs to the item that stays in CB. Bank pipeline (Context bypass)
+now says so, which is the rule the model follows.
 
 With the present text every configuration passes. Put back as they were, the three earlier rules
 fail the timeout configuration after about 24,000 states (P1), 73,000 (P2) and 164,000 (P3).

@@ -316,7 +316,8 @@ retry from CB (the two banks alternating), a request from CA (the two banks alte
 free scan read. A granted read's word arrives in the next cycle. An item in CB whose read lost
 retries in every cycle until it is granted or a write of CTX is merged into it (see Context
 bypass), and it does not move into CTX before it has its word. It may move in the cycle the word
-arrives.
+arrives. A merged write becomes its word at the edge of the merge, so it may move from the next
+cycle.
 
 Context bypass
 ~~~~~~~~~~~~~~
@@ -329,12 +330,16 @@ read is returned.
 
 A write that CTX makes in its deciding cycle y (a stage, a stage into a new context, or a gap fill
 whose next slot is empty) is merged into the word of the item in CB when that item wants the same
-context. This holds whether CB holds at e(y) or moves into CTX at e(y), and whether CB's word was
-registered in an earlier cycle, arrives in cycle y or has not been read yet. When CB moves at e(y),
-CTX loads the written word in place of CB's own. When CB holds, the written word replaces CB's
-word, and a read that has not been granted is no longer retried. A read granted in cycle y returns
-the written word through WRC. With the read bypass, every write to a context reaches the next
-item that wants that context, whichever edge the two meet at.
+context. When CB has its word in cycle y (registered in an earlier cycle or arriving in cycle y)
+and moves into CTX at e(y), CTX loads the written word in place of CB's own. When CB holds at
+e(y), the written word replaces CB's word, and a read that has not been granted is no longer
+retried.
+
+The merge alone does not let CB move. An item without its word in cycle y holds at e(y) even when
+CTX could take it, so a retry granted in cycle y belongs to the item that stays in CB. Its word
+arrives in cycle y + 1 and is the written word, which the read bypass returns through WRC, and
+the next item in CB only ever takes the word of its own read. With the read bypass, every write
+to a context reaches the next item that wants that context, whichever edge the two meet at.
 
 A run's commit is never merged into CB. Every item that wants the run's context is of the run's
 flow, and it is held in CA while the commit is due (see Hazards), so it reads the context after
