@@ -25,6 +25,8 @@ module rss_tb;
   localparam int REG_STAGED = 'h011;
   localparam int REG_TIMEOUTS = 'h017;
   localparam int TIMEOUT_RESET = 4096;
+  localparam int TIMEOUT_MIN = 4096;
+  localparam int SCAN_PERIOD = 2048;
   localparam int RING_PASS_CYCLES = 6;
 
   // Bench sizes
@@ -285,6 +287,10 @@ module rss_tb;
   bit tready_low_seen = 1'b0;
   longint tready_watch_until [4];
   bit tready_fell [4];
+
+  // Cycles after a refused transfer, in which the timebase stands still
+  longint refused_cycles = 0;
+  bit refused_last = 1'b0;
 
   // Banks of the descriptors on each stream, while logging
   bit stream_log_on = 1'b0;
@@ -1167,6 +1173,8 @@ module rss_tb;
           receive_descriptor(qm_desc[k], k);
         end
       reset_window_check();
+      if (refused_last) refused_cycles++;
+      refused_last = (qm_valid[0] === 1'b1 && qm_ready[0] === 1'b0) || (qm_valid[1] === 1'b1 && qm_ready[1] === 1'b0);
       if (tready_always && core_rise_edge >= 0 && cycle > core_rise_edge + 145 && rst_n && !tready_low_seen)
         for (int p = 0; p < 4; p++)
           if (rx_tready[p] !== 1'b1 && !tready_low_seen) begin
@@ -1838,6 +1846,230 @@ module rss_tb;
       expect_order(g, staged);
     endfunction
 
+    // Context merges. A context write in the bank's last stage must reach the next item of the same
+    // context, whether that item is one stage behind, holds there, or has its read in flight. The
+    // pins cannot force a bank cycle, so the spacing of the two items is swept.
+
+    // Delivers every number of flow f from its expected one to last, from one port four cycles
+    // apart except those already sent in held, and sets the flow's delivery order
+    function automatic void fill_numbers(int f, int last, rx_packet held [int], int port, longint at);
+      rx_packet pk;
+      for (int s = flows[f].next_seq; s <= last; s++) begin
+        if (held.exists(s)) begin
+          pk = held[s];
+        end else begin
+          pk = schedule(f, s, port, at, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+          at += 4;
+        end
+        expect_order(f, pk);
+      end
+      flows[f].next_seq = last + 1;
+    endfunction
+
+    // Both banks of a pair stage in one cycle, then a flow of the first bank stages 5 and 9 back
+    // to back, offset cycles later. The flow is the first bank's own (third < 0) or another one.
+    function automatic void pair_stage_case(int first, int second, int third, int offset, longint t);
+      rx_packet held_first [int];
+      rx_packet held_second [int];
+      rx_packet held_third [int];
+      int x;
+      int base;
+      held_first[flows[first].next_seq + 1] = schedule(first, flows[first].next_seq + 1, 0, t, STATUS_IN_ORDER,
+                                                       1'b0, 1'b1, 1'b0);
+      held_second[flows[second].next_seq + 1] = schedule(second, flows[second].next_seq + 1, 1, t,
+                                                         STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+      x = (third < 0) ? first : third;
+      base = flows[x].next_seq;
+      if (third < 0) begin
+        held_first[base + 5] = schedule(x, base + 5, 2, t + offset, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+        held_first[base + 9] = schedule(x, base + 9, 3, t + offset + 1, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+        fill_numbers(first, base + 9, held_first, 0, t + 60);
+      end else begin
+        held_third[base + 5] = schedule(x, base + 5, 2, t + offset, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+        held_third[base + 9] = schedule(x, base + 9, 3, t + offset + 1, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+        fill_numbers(first, flows[first].next_seq + 1, held_first, 0, t + 60);
+        fill_numbers(third, base + 9, held_third, 2, t + 60);
+      end
+      fill_numbers(second, flows[second].next_seq + 1, held_second, 1, t + 60);
+    endfunction
+
+    // Flow f has 1 staged. Its 5, a descriptor of flow g from another set of the bank, and its 9
+    // follow with the given spacing; then the gaps fill.
+    function automatic void between_case(int f, int g, int spacing_g, int spacing_nine, longint t);
+      rx_packet held [int];
+      rx_packet pk;
+      int base;
+      base = flows[f].next_seq;
+      held[base + 1] = schedule(f, base + 1, 0, t, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+      held[base + 5] = schedule(f, base + 5, 1, t + 40, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+      pk = schedule(g, flows[g].next_seq, 2, t + 40 + spacing_g, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+      expect_order(g, pk);
+      flows[g].next_seq = flows[g].next_seq + 1;
+      held[base + 9] = schedule(f, base + 9, 3, t + 40 + spacing_g + spacing_nine, STATUS_IN_ORDER, 1'b0, 1'b1,
+                                1'b0);
+      fill_numbers(f, base + 9, held, 0, t + 100);
+    endfunction
+
+    // Flow f has 2 and 4 staged. Its 0 and 1 follow spacing cycles apart, from one port or two,
+    // and 3 comes last.
+    function automatic void follower_case(int f, int spacing, bit one_port, longint t);
+      rx_packet held [int];
+      int base;
+      base = flows[f].next_seq;
+      held[base + 2] = schedule(f, base + 2, 0, t, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+      held[base + 4] = schedule(f, base + 4, 1, t + 4, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+      held[base] = schedule(f, base, 2, t + 40, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+      held[base + 1] = schedule(f, base + 1, one_port ? 2 : 3, t + 40 + spacing, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+      fill_numbers(f, base + 4, held, 0, t + 80);
+    endfunction
+
+    task automatic context_merges(int pair_flow [2][3], int merge_flow [4], int other_set_flow [4]);
+      rx_packet held [4][int];
+      rx_packet zero [4];
+      rx_packet five [4];
+      rx_packet pk;
+      longint t;
+      longint stamp_at [4];
+      int base [4];
+      int spacing [4] = '{1, 0, 2, 1};
+      int k;
+
+      // Stages of both banks of a pair in one cycle, then 5 and 9 of one flow, in both pairs
+      t = cycle + 2;
+      for (int p = 0; p < 2; p++)
+        for (int offset = 0; offset < 4; offset++)
+          for (int variant = 0; variant < 2; variant++) begin
+            pair_stage_case(pair_flow[p][0], pair_flow[p][1], (variant == 0) ? -1 : pair_flow[p][2], offset, t);
+            t += 160;
+          end
+      while (cycle < t) @(posedge clk);
+      wait_delivered(1000, "stages of both banks of a pair");
+
+      // 5, another set and 9 on consecutive bank cycles, and with one cycle more or less
+      t = cycle + 2;
+      for (int j = 0; j < 6; j++) begin
+        between_case(merge_flow[j % 4], other_set_flow[j % 4], j / 2, 1 + j % 2, t);
+        t += 160;
+      end
+      while (cycle < t) @(posedge clk);
+      wait_delivered(1000, "stages around another set's descriptor");
+
+      // Gap fill with an empty next slot, and the next number behind it
+      t = cycle + 2;
+      for (int j = 0; j < 4; j++) begin
+        follower_case(merge_flow[j], (j == 3) ? 2 : 1 + j, j == 3, t);
+        t += 120;
+      end
+      while (cycle < t) @(posedge clk);
+      wait_delivered(1000, "gap fill followed by the next number");
+
+      // Gap fill waiting for FIFO room with a stage of its context behind it. Each flow has 2
+      // staged. About 3,000 cycles later its stream is held with five descriptors of its bank
+      // ahead, which fill the output register and the bank FIFO, and its 0 and 5 come. The stream
+      // runs again about 20 cycles after both reached the bank, and 1, 3 and 4 come 3,800 cycles
+      // later. That is inside the limit from 0 but past the limit and a scan period from 2, so a
+      // stage that kept the context's old timestamp shows as a timeout.
+      t = cycle + 2;
+      for (int b = 0; b < 4; b++) begin
+        base[b] = flows[merge_flow[b]].next_seq;
+        held[b][base[b] + 2] = schedule(merge_flow[b], base[b] + 2, b, t + 300 * b, STATUS_IN_ORDER, 1'b0, 1'b1,
+                                        1'b0);
+      end
+      for (int b = 0; b < 4; b++) begin
+        k = b / 2;
+        while (cycle < t + 300 * b + 3000) @(posedge clk);
+        qm_mode[k] = 1;
+        for (int i = 0; i < 5; i++) begin
+          pk = schedule(other_set_flow[b], flows[other_set_flow[b]].next_seq, (b + 1) % 4, cycle + 2 + 2 * i,
+                        STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+          expect_order(other_set_flow[b], pk);
+          flows[other_set_flow[b]].next_seq = flows[other_set_flow[b]].next_seq + 1;
+        end
+        zero[b] = schedule(merge_flow[b], base[b], (b + 2) % 4, cycle + 40, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+        five[b] = schedule(merge_flow[b], base[b] + 5, (b + 3) % 4, cycle + 40 + spacing[b], STATUS_IN_ORDER, 1'b0,
+                           1'b1, 1'b0);
+        held[b][base[b]] = zero[b];
+        held[b][base[b] + 5] = five[b];
+        while (zero[b].t_tuple < 0 || five[b].t_tuple < 0) @(posedge clk);
+        wait_cycles(30);
+        qm_mode[k] = 0;
+        stamp_at[b] = cycle;
+        fill_numbers(merge_flow[b], base[b] + 5, held[b], b, stamp_at[b] + 3800);
+      end
+      while (cycle < stamp_at[3] + 3800) @(posedge clk);
+      wait_delivered(1000, "gap fill waiting for FIFO room");
+    endtask
+
+    // Gap fillers that reach a refused stream just after their context expired. Each flow has 1
+    // staged. When its age has just passed the limit, its stream is held with four descriptors of
+    // its bank ahead and its 0 behind them, so the timebase stops with the context expired while
+    // the filler waits in the bank for FIFO room. The hold lasts longer than a scan of an idle
+    // context store. Either the filler or the timeout may go first, and each descriptor leaves once.
+    // The bench reckons the timestamp 14 cycles after the last tuple beat, where the bank stages,
+    // and the timebase as the cycles that followed no refusal.
+    task automatic refused_expiry(int expiring_flow [8], int other_set_flow [4]);
+      rx_packet early [8];
+      rx_packet zero [8];
+      rx_packet pk;
+      longint stamp [8];
+      longint start;
+      longint t;
+      int b;
+      int k;
+      int fill_first;
+      int timeout_first;
+      int unsigned got [$];
+      start = refused_cycles;
+      t = cycle + 2;
+      for (int i = 0; i < 8; i++) begin
+        flow_checked[expiring_flow[i]] = 1'b0;
+        early[i] = schedule(expiring_flow[i], 1, i % 4, t + 400 * i, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+        early[i].mask[127:122] = '0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        b = i % 4;
+        k = b / 2;
+        while (early[i].t_tuple < 0) @(posedge clk);
+        stamp[i] = early[i].t_tuple + 14 - start;
+        while (cycle - refused_cycles < stamp[i] + TIMEOUT_MIN - 10) @(posedge clk);
+        qm_mode[k] = 1;
+        for (int n = 0; n < 4; n++) begin
+          pk = schedule(other_set_flow[b], flows[other_set_flow[b]].next_seq, (b + n) % 4, cycle + 2 + n,
+                        STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+          expect_order(other_set_flow[b], pk);
+          flows[other_set_flow[b]].next_seq = flows[other_set_flow[b]].next_seq + 1;
+        end
+        zero[i] = schedule(expiring_flow[i], 0, (b + 1) % 4, cycle + 8, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+        zero[i].mask[127:122] = '0;
+        while (zero[i].t_tuple < 0) @(posedge clk);
+        wait_cycles(280);
+        qm_mode[k] = 0;
+      end
+      wait_delivered(2000, "gap fillers behind a refused stream at expiry");
+
+      fill_first = 0;
+      timeout_first = 0;
+      for (int i = 0; i < 8; i++) begin
+        flow_checked[expiring_flow[i]] = 1'b1;
+        flows[expiring_flow[i]].next_seq = 2;
+        got = flow_received[expiring_flow[i]];
+        if (got.size() != 2) begin
+          fail($sformatf("filler at expiry %0d: %0d descriptors, expected 2", i, got.size()));
+        end else if (got[0] == zero[i].handle) begin
+          fill_first++;
+          if (zero[i].seen_desc[127:122] != 6'b000000 || early[i].seen_desc[127:122] != 6'b010000)
+            fail($sformatf("filler at expiry %0d, filler first: %0s, then %0s", i, describe(zero[i].seen_desc),
+                           describe(early[i].seen_desc)));
+        end else begin
+          timeout_first++;
+          if (early[i].seen_desc[127:122] != 6'b111000 || zero[i].seen_desc[127:122] != 6'b000001)
+            fail($sformatf("filler at expiry %0d, timeout first: %0s, then %0s", i, describe(early[i].seen_desc),
+                           describe(zero[i].seen_desc)));
+        end
+      end
+      note($sformatf("fillers at expiry: %0d went first, %0d timed out first", fill_first, timeout_first));
+    endtask
+
     task automatic test_timeout();
       rx_packet pk;
       rx_packet lost_flow [$];
@@ -1861,7 +2093,11 @@ module rss_tb;
       int timeout_first;
       int unsigned got [$];
       int k;
-      watchdog_cycles = 80000;
+      int pair_flow [2][3];
+      int merge_flow [4];
+      int other_set_flow [4];
+      int expiring_flow [8];
+      watchdog_cycles = 120000;
       tready_always = 1'b1;
       rss_key = example_key();
       fast = find_flow(0, 0, -1, -1, 1'b1);
@@ -1877,10 +2113,21 @@ module rss_tb;
         drain[w] = find_flow(0, w % 4, -1, -1, 1'b1);
         other[w] = -1;
       end
+      for (int p = 0; p < 2; p++) begin
+        pair_flow[p][0] = find_flow(0, 3 * p, -1, -1, 1'b1);
+        pair_flow[p][1] = find_flow(0, 1 + p, -1, -1, 1'b1);
+        pair_flow[p][2] = find_flow(0, 3 * p, -1, -1, 1'b1);
+      end
+      for (int b = 0; b < 4; b++) begin
+        merge_flow[b] = find_flow(0, b, -1, -1, 1'b1);
+        do other_set_flow[b] = find_flow(0, b, -1, -1, 1'b1);
+        while (flows[other_set_flow[b]].hash[9:2] == flows[merge_flow[b]].hash[9:2]);
+      end
+      for (int i = 0; i < 8; i++) expiring_flow[i] = find_flow(0, i % 4, -1, -1, 1'b1);
       need_flow_words();
       program_key(rss_key);
       program_tables();
-      program_timeout(1024);
+      program_timeout(TIMEOUT_MIN);
       for (int f = 0; f < flows.size(); f++) flow_checked[f] = 1'b1;
 
       // Lost packet in a fast flow: 100 never comes, 117 arrives 17 ahead of the hole
@@ -1905,6 +2152,10 @@ module rss_tb;
       for (int w = 0; w < 36; w++) drain_case(w / 4, drain[w], other[w], t + 450 * w);
       while (cycle < t + 450 * 36) @(posedge clk);
       wait_delivered(2000, "drains");
+
+      // Context writes that meet the next item of the same context in the bank
+      context_merges(pair_flow, merge_flow, other_set_flow);
+      refused_expiry(expiring_flow, other_set_flow);
 
       // Two holes that never fill: the scan releases the run after the first, then the run
       // after the second; the flow starts high so that its numbers use every bit
@@ -1937,7 +2188,8 @@ module rss_tb;
         end
       end
 
-      // Age since the present gap: arrivals 2 0 4 1 6 3 8 5 ... keep a context for 3,500 cycles
+      // Age since the present gap: arrivals 2 0 4 1 6 3 8 5 ... keep a context for 7,000 cycles,
+      // longer than the limit and the scan period together
       arrivals.push_back(2);
       arrivals.push_back(0);
       for (int n = 2; n <= 44; n++) begin
@@ -1949,7 +2201,7 @@ module rss_tb;
         rx_packet by_seq [89];
         foreach (arrivals[i]) begin
           pk = min_packet(age[a], arrivals[i], (i + a) % 4);
-          pk.earliest = t + 20 + 40 * i;
+          pk.earliest = t + 20 + 80 * i;
           expect_outcome(pk, STATUS_IN_ORDER, 1'b0, arrivals[i] >= 2 && arrivals[i] % 2 == 0, 1'b0);
           register_packet(pk, 1'b0);
           push_packet(pk, 1'b0);
@@ -1962,26 +2214,26 @@ module rss_tb;
       while (race_first[11].t_tuple < 0) @(posedge clk);
       for (int i = 0; i < 12; i++) begin
         pk = min_packet(race[i], 5, (i + 1) % 4);
-        pk.earliest = race_first[i].t_tuple + 1024 + 13 - 24 + 6 * i;
+        pk.earliest = race_first[i].t_tuple + TIMEOUT_MIN + 13 - 24 + 6 * i;
         pk.mask[127:122] = '0;
         register_packet(pk, 1'b0);
         push_packet(pk, 1'b0);
         race_late[i] = pk;
       end
-      wait_delivered(9000, "timeout");
+      wait_delivered(2 * (TIMEOUT_MIN + SCAN_PERIOD), "timeout");
 
       // Slow flow: the first run leaves after the limit, the second a limit after the first
       release1 = slow[10].t_out;
       release2 = slow[20].t_out;
-      if (release1 >= 0 && release1 - slow[10].t_tuple < 1024)
-        fail($sformatf("timeout released seq 11 %0d cycles after it arrived, before the limit of 1024",
-                       release1 - slow[10].t_tuple));
-      if (release1 >= 0 && release1 - slow[10].t_tuple > 1024 + 2048 + 64)
+      if (release1 >= 0 && release1 - slow[10].t_tuple < TIMEOUT_MIN)
+        fail($sformatf("timeout released seq 11 %0d cycles after it arrived, before the limit of %0d",
+                       release1 - slow[10].t_tuple, TIMEOUT_MIN));
+      if (release1 >= 0 && release1 - slow[10].t_tuple > TIMEOUT_MIN + SCAN_PERIOD + 64)
         fail($sformatf("timeout released seq 11 only %0d cycles after it arrived", release1 - slow[10].t_tuple));
-      if (release1 >= 0 && release2 >= 0 && release2 - release1 < 1024 - 20)
+      if (release1 >= 0 && release2 >= 0 && release2 - release1 < TIMEOUT_MIN - 20)
         fail($sformatf("second run released %0d cycles after the first, before its age restarted from the first",
                        release2 - release1));
-      if (release1 >= 0 && release2 >= 0 && release2 - release1 > 1024 + 2048 + 64)
+      if (release1 >= 0 && release2 >= 0 && release2 - release1 > TIMEOUT_MIN + SCAN_PERIOD + 64)
         fail($sformatf("second run released %0d cycles after the first", release2 - release1));
       note($sformatf("slow flow runs released %0d and %0d cycles after seq 11 arrived",
                      release1 - slow[10].t_tuple, release2 - slow[10].t_tuple));
@@ -2056,7 +2308,10 @@ module rss_tb;
       int held_flow [4];
       int filling_flow [4];
       int drained_flow [4];
-      watchdog_cycles = 80000;
+      int waiting_flow [2];
+      int ahead_flow [4];
+      int stall;
+      watchdog_cycles = 120000;
       check_staged = 1'b0;
       rss_key = example_key();
       choose_flows(8, 0, 8);
@@ -2064,11 +2319,15 @@ module rss_tb;
         held_flow[b] = find_flow(0, b, -1, -1, 1'b1);
         filling_flow[b] = find_flow(0, b, -1, -1, 1'b1);
         drained_flow[b] = find_flow(0, b, -1, -1, 1'b1);
+        ahead_flow[b] = find_flow(0, 0, -1, -1, 1'b1);
       end
+      waiting_flow[0] = find_flow(0, 0, -1, -1, 1'b1);
+      waiting_flow[1] = find_flow(0, 2, -1, -1, 1'b1);
       need_flow_words();
       program_key(rss_key);
       program_tables();
-      program_timeout(1024);
+      program_timeout(TIMEOUT_MIN);
+      stall = TIMEOUT_MIN + 2200;
       for (int f = 0; f < flows.size(); f++) flow_checked[f] = 1'b1;
 
       start_high(0, 32);
@@ -2085,7 +2344,7 @@ module rss_tb;
         wait_cycles(1000);
         ring_read(TOP_NODE, REG_TIMEBASE, t2);
         if (t2 != t1) fail($sformatf("TIMEBASE moved from %0d to %0d while qm%0d was held off", t1, t2, k));
-        while (cycle < stall_start[k] + 3000) @(posedge clk);
+        while (cycle < stall_start[k] + stall) @(posedge clk);
 
         // Both banks of the stream are backed up, so they take turns once it runs again
         stream_log[0].delete();
@@ -2148,7 +2407,7 @@ module rss_tb;
         ring_read(TOP_NODE, REG_TIMEBASE, t2);
         if (t2 != t1)
           fail($sformatf("TIMEBASE moved from %0d to %0d while qm0 was held off with only bank 0 loaded", t1, t2));
-        while (cycle < single_start + 3000) @(posedge clk);
+        while (cycle < single_start + stall) @(posedge clk);
         qm_mode[0] = 0;
         wait_delivered(5000, "backpressure, one bank loaded");
       end
@@ -2158,7 +2417,7 @@ module rss_tb;
         spanning = 0;
         foreach (by_handle[h])
           if (by_handle[h].seen_desc[126] && by_handle[h].t_first >= 0 && by_handle[h].t_first < stall_start[k] &&
-              by_handle[h].t_out > stall_start[k] + 3000)
+              by_handle[h].t_out > stall_start[k] + stall)
             spanning++;
         note($sformatf("%0d staged descriptors waited across the qm%0d stall", spanning, k));
         if (spanning == 0) fail($sformatf("no staged descriptor waited across the qm%0d stall", k));
@@ -2166,25 +2425,25 @@ module rss_tb;
 
       held_filler(held_flow, filling_flow);
       throttled_drain(drained_flow);
+      refused_stream(waiting_flow, ahead_flow, stall);
       check_counters("backpressure");
     endtask
 
-    // A gap filler waits in its bank behind a blocked stream while its context ages past the limit.
-    // Four descriptors of another flow in bank 0 and 2, and three in bank 1 and 3, fill the output
-    // register and three entries of each bank FIFO, so the timebase keeps running. The scan may
-    // release the context before or after the filler is handled, and each descriptor leaves once.
+    // A gap filler waits in its bank behind a blocked stream for longer than the limit. Four
+    // descriptors of another flow in bank 0 and 2, and three in bank 1 and 3, fill the output
+    // register and three entries of each bank FIFO, so no FIFO is full, but the refused streams
+    // stop the timebase. The context never ages, and the filler leaves first with its staged
+    // descriptor behind it.
     task automatic held_filler(int held_flow [4], int filling_flow [4]);
       rx_packet early [4];
       rx_packet filler [4];
       rx_packet pk;
-      int unsigned got [$];
+      bit [31:0] t1;
+      bit [31:0] t2;
       longint t;
       t = cycle + 2;
-      for (int b = 0; b < 4; b++) begin
-        flow_checked[held_flow[b]] = 1'b0;
+      for (int b = 0; b < 4; b++)
         early[b] = schedule(held_flow[b], 1, b, t + 4 * b, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
-        early[b].mask[127:122] = '0;
-      end
       wait_taken(early[3]);
       wait_cycles(40);
       qm_mode[0] = 1;
@@ -2197,26 +2456,18 @@ module rss_tb;
         end
       for (int b = 0; b < 4; b++) begin
         filler[b] = schedule(held_flow[b], 0, (b + 1) % 4, t + 160 + 4 * b, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
-        filler[b].mask[127:122] = '0;
+        expect_order(held_flow[b], filler[b]);
+        expect_order(held_flow[b], early[b]);
       end
-      while (cycle < t + 160 + 1024 + 2100 + 100) @(posedge clk);
+      wait_taken(filler[3]);
+      wait_cycles(60);
+      ring_read(TOP_NODE, REG_TIMEBASE, t1);
+      while (cycle < t + 160 + TIMEOUT_MIN + 2100 + 100) @(posedge clk);
+      ring_read(TOP_NODE, REG_TIMEBASE, t2);
+      if (t2 != t1) fail($sformatf("TIMEBASE moved from %0d to %0d while both streams refused", t1, t2));
       qm_mode[0] = 0;
       qm_mode[1] = 0;
       wait_delivered(2000, "held filler");
-      for (int b = 0; b < 4; b++) begin
-        flow_checked[held_flow[b]] = 1'b1;
-        got = flow_received[held_flow[b]];
-        if (got.size() != 2) begin
-          fail($sformatf("held filler in bank %0d: %0d descriptors, expected 2", b, got.size()));
-        end else if (got[0] == filler[b].handle) begin
-          if (filler[b].seen_desc[127:122] != 6'b000000 || early[b].seen_desc[127:122] != 6'b010000)
-            fail($sformatf("held filler in bank %0d, filler first: %0s, then %0s", b, describe(filler[b].seen_desc),
-                           describe(early[b].seen_desc)));
-        end else if (early[b].seen_desc[127:122] != 6'b111000 || filler[b].seen_desc[127:122] != 6'b000001) begin
-          fail($sformatf("held filler in bank %0d, timeout first: %0s, then %0s", b, describe(early[b].seen_desc),
-                         describe(filler[b].seen_desc)));
-        end
-      end
     endtask
 
     // A drain run of sixteen behind a stream that the queue manager takes one descriptor from in
@@ -2261,6 +2512,61 @@ module rss_tb;
         wait_cycles(100);
       end
       wait_delivered(2000, "throttled drain");
+    endtask
+
+    // A refused stream stops the timebase with no FIFO full. Flow A of bank 0 and flow V of bank 2
+    // have 1 staged. With qm0 held, four descriptors of other bank-0 flows fill the output register
+    // and three FIFO entries, and A's 0 then waits for room for its run of two. qm1 stays ready for
+    // longer than the limit and a scan period, and V must not time out.
+    task automatic refused_stream(int waiting_flow [2], int ahead_flow [4], int stall);
+      rx_packet early [2];
+      rx_packet zero [2];
+      rx_packet pk;
+      rx_packet list [$];
+      bit [31:0] t1;
+      bit [31:0] t2;
+      int unsigned timeouts;
+      longint t;
+      longint stall_start;
+      for (int i = 0; i < 2; i++) flows[waiting_flow[i]].next_seq = 2;
+      t = cycle + 2;
+      early[0] = schedule(waiting_flow[0], 1, 0, t, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+      early[1] = schedule(waiting_flow[1], 1, 1, t, STATUS_IN_ORDER, 1'b0, 1'b1, 1'b0);
+      wait_taken(early[1]);
+      wait_cycles(40);
+
+      qm_mode[0] = 1;
+      stall_start = cycle;
+      timeouts = timeout_count;
+      t = cycle + 2;
+      for (int i = 0; i < 4; i++) begin
+        pk = schedule(ahead_flow[i], flows[ahead_flow[i]].next_seq, i, t + 4 * i, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+        expect_order(ahead_flow[i], pk);
+        flows[ahead_flow[i]].next_seq = flows[ahead_flow[i]].next_seq + 1;
+      end
+      zero[0] = schedule(waiting_flow[0], 0, 0, t + 40, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+      expect_order(waiting_flow[0], zero[0]);
+      expect_order(waiting_flow[0], early[0]);
+      wait_taken(zero[0]);
+      wait_cycles(60);
+      ring_read(TOP_NODE, REG_TIMEBASE, t1);
+      while (cycle < stall_start + stall) @(posedge clk);
+      ring_read(TOP_NODE, REG_TIMEBASE, t2);
+      if (t2 != t1)
+        fail($sformatf("TIMEBASE moved from %0d to %0d while qm0 refused with no bank FIFO full", t1, t2));
+      if (timeout_count != timeouts || early[1].t_out >= 0)
+        fail($sformatf("qm1 delivered %0d descriptors with the timeout bit while qm0 refused with no FIFO full%0s",
+                       timeout_count - timeouts, (early[1].t_out >= 0) ? ", the staged bank-2 descriptor among them" : ""));
+
+      qm_mode[0] = 0;
+      zero[1] = schedule(waiting_flow[1], 0, 2, cycle + 2, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0);
+      expect_order(waiting_flow[1], zero[1]);
+      expect_order(waiting_flow[1], early[1]);
+      for (int i = 0; i < 2; i++) begin
+        list.push_back(zero[i]);
+        list.push_back(early[i]);
+      end
+      wait_all(list, 2000, "refused stream");
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -2327,7 +2633,7 @@ module rss_tb;
       need_flow_words();
       program_key(rss_key);
       program_tables();
-      program_timeout(2000);
+      program_timeout(2 * TIMEOUT_MIN);
       for (int f = 0; f < flows.size(); f++) flow_checked[f] = 1'b1;
 
       // Traffic, then the reset in the middle of it, with a ring read sent into it
@@ -2385,8 +2691,8 @@ module rss_tb;
           end
         join
         while (cycle < core_rise_edge + 60 + 20 * i) @(posedge clk);
-        ring_write(TOP_NODE, REG_TIMEOUT, 1500 + i);
-        ring_expect(TOP_NODE, REG_TIMEOUT, 1500 + i, "TIMEOUT written about when the clear ends");
+        ring_write(TOP_NODE, REG_TIMEOUT, TIMEOUT_MIN + 1500 + i);
+        ring_expect(TOP_NODE, REG_TIMEOUT, TIMEOUT_MIN + 1500 + i, "TIMEOUT written about when the clear ends");
         start = cycle;
         while (held.t_out < 0 && cycle - start < 1000) @(posedge clk);
         if (held.t_first != tready_rise_edge[1 + i % 3])
@@ -2500,7 +2806,7 @@ module rss_tb;
             if (node == TOP_NODE) begin
               address = REG_TIMEOUT;
               old_value = timeout_now;
-              new_value = 1100 + iteration;
+              new_value = TIMEOUT_MIN + 1100 + iteration;
             end else if (write) begin
               word = 0;
               for (int w = 255; w > 0; w--)
@@ -2525,7 +2831,7 @@ module rss_tb;
             while (ring_cycle < ring_sample_edge + position - 1) @(posedge ring_clk);
             ring_reset_assert();
             while (ring_cycle < ring_fall_edge + 4) @(posedge ring_clk);
-            if (ring_returned) note($sformatf("access %0d came back old_value the ring reset acted", iteration));
+            if (ring_returned) note($sformatf("access %0d came back before the ring reset acted", iteration));
             ring_busy = 1'b0;
             repeat (5) @(posedge ring_clk);
             ring_reset_release();
@@ -2536,9 +2842,9 @@ module rss_tb;
               fail($sformatf("node %0d register %03h reads %08h after a %0s lost in a ring reset at position %0d, before %08h",
                              node, address, value, write ? "write" : "read", position, old_value));
 
-            // The node still works: a fresh value new_value and read back
+            // The node still works: a fresh value written and read back
             if (node == TOP_NODE || write) begin
-              new_value = (node == TOP_NODE) ? 1100 + 64 + iteration : random_word();
+              new_value = (node == TOP_NODE) ? TIMEOUT_MIN + 1100 + 64 + iteration : random_word();
               ring_write(node, address, new_value);
               ring_expect(node, address, new_value, "register written after a ring reset");
               if (node == TOP_NODE) timeout_now = new_value;
@@ -2552,8 +2858,8 @@ module rss_tb;
       ring_reset_assert();
       repeat (6) @(posedge ring_clk);
       ring_reset_release();
-      ring_access(1'b1, TOP_NODE, REG_TIMEOUT, 3333, value, 1'b1);
-      ring_expect(TOP_NODE, REG_TIMEOUT, 3333, "TIMEOUT new_value in the first ring cycle");
+      ring_access(1'b1, TOP_NODE, REG_TIMEOUT, TIMEOUT_MIN + 3333, value, 1'b1);
+      ring_expect(TOP_NODE, REG_TIMEOUT, TIMEOUT_MIN + 3333, "TIMEOUT written in the first ring cycle");
       ring_access(1'b1, 6, 'h123, 32'hcafe_f00d, value);
       if (value != 32'hcafe_f00d || ring_latency != RING_PASS_CYCLES)
         fail($sformatf("pass-through word after ring reset: data %08h, %0d cycles", value, ring_latency));
@@ -2750,7 +3056,7 @@ module rss_tb;
       ring_write(TOP_NODE, REG_TIMEOUT, 32'hFFFF_FFFF);
       ring_expect(TOP_NODE, REG_TIMEOUT, 32'h000F_FFFF, "TIMEOUT after writing all ones");
       program_timeout(524287);
-      program_timeout(1024);
+      program_timeout(TIMEOUT_MIN);
 
       // Flows for the counters, with the example key
       rss_key = '0;
@@ -2862,7 +3168,7 @@ module rss_tb;
       wait_cycles(60);
 
       // The staged timeout flow ages out, and its 0 comes late afterwards
-      while (timeout_head.t_out < 0 && cycle < sent_at + 1024 + 2048 + 2000) @(posedge clk);
+      while (timeout_head.t_out < 0 && cycle < sent_at + TIMEOUT_MIN + SCAN_PERIOD + 2000) @(posedge clk);
       send_directed(timeout_flow, 0, 2, STATUS_LATE, 1'b0, 1'b0, 1'b0, pk);
       expect_order(timeout_flow, pk);
       send_directed(timeout_flow, 3, 3, STATUS_IN_ORDER, 1'b0, 1'b0, 1'b0, pk);
@@ -2902,7 +3208,7 @@ module rss_tb;
       at = cycle;
       for (int i = 0; i < 16; i++)
         for (int b = 0; b < 4; b++)
-          while (slots[b][i].t_out < 0 && cycle < at + 1024 + 2048 + 400) @(posedge clk);
+          while (slots[b][i].t_out < 0 && cycle < at + TIMEOUT_MIN + SCAN_PERIOD + 400) @(posedge clk);
       at = cycle + 100;
       for (int i = 0; i < 16; i++)
         for (int b = 0; b < 4; b++) begin
@@ -3006,7 +3312,7 @@ module rss_tb;
       wait_taken(pk);
 
       // Twenty contexts hold 1 to 15 behind a hole at 0, and each leaves as one timeout run
-      program_timeout(1024);
+      program_timeout(TIMEOUT_MIN);
       at = cycle + 20;
       loose.delete();
       for (int j = 0; j < 5; j++)
@@ -3017,7 +3323,7 @@ module rss_tb;
             loose.push_back(pk);
             at += 1;
           end
-      wait_all(loose, 1024 + 2048 + 1000, "timeout runs of fifteen");
+      wait_all(loose, TIMEOUT_MIN + SCAN_PERIOD + 1000, "timeout runs of fifteen");
       at = cycle + 2;
       for (int j = 0; j < 5; j++)
         for (int b = 0; b < 4; b++) begin
