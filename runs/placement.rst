@@ -38,4 +38,11 @@ paths are not timed in ``func``, where ``scan_en`` is held at 0, and have 10 ns 
 congestion map of the top's global route is in the picture beside this record. The hottest
 gcells are M2 at 90% to 100% around the bank clusters, and nothing is over 100%.
 
-Not run yet: clock tree, detailed routing, hold, extraction, IR drop.
+The top was placed again from a clean clone of 3717bcd, after the timebase and scan fixes of the
+review (Design review, Review of the split bank pipeline). Its own logic synthesized to 35,448
+cells without buffers and ties (38,243 in total, 9,769 flops), and placement gave +78.1 ps worst
+slack in ``func`` (``u_port3/desc_ready`` from the flow-table clear), 56,155 instances at 58.7%
+utilization, 0.1% SLVT, and again no global-route overflow. The pictures beside this record
+are from that run.
+
+Not run yet at the top: clock tree, detailed routing, hold, extraction, IR drop.

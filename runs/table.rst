@@ -60,3 +60,13 @@ are not reached yet.
      - not run
      - 2,990
      - Placement of both levels
+   * - placement, clean clone of 3717bcd
+     - rss_top
+     - global route
+     - +78.1
+     - 0
+     - not run
+     - 0
+     - not run
+     - 7,337
+     - Placement of both levels

@@ -7,7 +7,7 @@ queue in a 512-entry indirection table. The top (`rss_top`) sends each descripto
 flow-tracker banks, which deliver packets in sequence order per flow, stage early ones within a
 16-packet window and release them when the gap fills or on a timeout. It is implemented on ASAP7
 for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros and about 143,000
-placed instances with taps (four partitions of 21,767 and a top of 55,948 after placement).
+placed instances with taps (four partitions of 21,767 and a top of 56,155 after placement).
 
 ![rss_top after placement](runs/rss_top_place.png)
 
@@ -22,14 +22,14 @@ rests on typical-only views with a 10% derate and is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS with the long-life derates | `rss_port` +71.1 ps, `rss_top` +60.6 ps worst slack in `func` after placement, ideal clocks | placement (runs table) |
+| core clock | 1.0 GHz at SS with the long-life derates | `rss_port` +71.1 ps, `rss_top` +78.1 ps worst slack in `func` after placement, ideal clocks | placement (runs table) |
 | latency, last tuple beat to descriptor | at most 18 cycles | 16 cycles | bench `latency` |
 | minimum frames on every port | at least 200 Gb/s | 335 Gb/s (slowest port) | bench `workload` |
 | partition size | about 22,000 cells | 18,739 synthesized, 21,767 placed instances | first synthesis, placement |
-| top size | about 17,000 cells | 37,757 synthesized | first synthesis |
+| top size | about 17,000 cells | 38,243 synthesized (35,448 without buffers and ties) | placement of 3717bcd |
 | partition starting utilization | 52% | 52.0% | floorplan check |
 | outline | 2:1, partitions in a row on the south edge | 405.9 x 202.9 um, 2.000 | floorplan check |
-| SLVT share | at most 25% per level | 0.5% and 0.0% after placement | placement |
+| SLVT share | at most 25% per level | 0.5% and 0.1% after placement | placement |
 | top global route | no overflow | 0 on M2 to M7 | placement |
 | clock insertion and skew | 350 ps / 80 ps in a partition, 590 ps / 100 ps across the block | not measured yet | |
 | clock trunk on M5-M6 / M6-M7 | at least 90% of length | not measured yet | |
@@ -39,17 +39,24 @@ rests on typical-only views with a 10% derate and is an estimate.
 ## What is closed and what is open
 
 Closed at this commit: the interface and specification, the Python reference model and its
-generated cases, the RTL of both levels, the self-checking bench (ten runs, all passing on the
-RTL), the constraints of both levels and modes, the long-life set-up script, and the flow through
-placement with the floorplan, power grid and scan flop swap.
+generated cases, the two Murphi models (`make model`, every configuration passes), the RTL of
+both levels, the self-checking bench (ten runs, all passing on the RTL; mutants caught 27 of 30
+and 18 of 20 at the top, 28 of 30 and 17 of 20 in the partition), the constraints of both levels
+and modes, the long-life set-up script, and the flow through placement with the floorplan, power
+grid and scan flop swap. `make ci` passes on a clean clone in about 11 minutes.
 
 Open:
 
-- Scan chain stitching, clock trees, routing, GDS and hand-off views.
-- The whole sign-off run at both levels, the flat timing, insertion, skew, trunk-layer and IR drop
-  scripts.
-- Mutant check of the bench (see `signoff/pending`).
-- Murphi models of the reorder rules (`make model`).
+- Scan chain stitching, clock trees, routing, GDS and hand-off views (only the partition's
+  placement abstract exists).
+- The whole sign-off run at both levels, and the flat timing, insertion, skew, trunk-layer and IR
+  drop scripts.
+- A flow that loses its way to a replacement and returns with a number from 0 to 16 restarts at
+  zero (Design review, M1 and M2), found by the message model, with no bench case yet.
+- The bench passed a variant of the bank in which CB could move into CTX on a merge alone. A
+  checker bound into the banks caught it, and the bench does not yet.
+- Coverage is not in CI yet (it comes with RTL freeze); the bench's own measurement was 99.8% of
+  lines and 99.1% of branches before the last bank changes.
 
 `signoff/pending` lists every known miss with its figure.
 
