@@ -173,3 +173,88 @@ reset-xcheck:
 # Murphi models of the reorder rules, outside CI
 model:
 	model/murphi/run.sh
+
+# Back end after placement: scan chains, clock tree, routing, final database, GDS and the
+# partition's views for the top. From the clock tree on, the top reads the routed partition's views.
+BACKEND := flow/backend.tcl $(FLOW_LOAD)
+CELL_GDS = $(shell sed -n 's/^LONGLIFE_CELL_GDS := //p' build/setup/longlife.mk)
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+PORT_VIEWS := $(addprefix build/rss_port/views/rss_port,.lef _SS.lib _TT.lib _FF.lib)
+PORT_GDS := build/rss_port/6_final.gds
+BACK_VIEWS := $(if $(filter rss_top,$(LEVEL)),$(PORT_VIEWS))
+BACK_GDS := $(if $(filter rss_top,$(LEVEL)),$(PORT_GDS))
+SHIFT_SDC := constraints/$(LEVEL).shift.sdc
+.PHONY: stitch cts route final gds views backend scan-shift clock-check trunk-check backend-checks
+
+$(HASH)/5_stitch: $(BUILD)/5_place.odb flow/stitch.tcl $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
+	$(stamp)
+$(BUILD)/5_stitch.odb: $(HASH)/5_stitch
+	$(call run,5_stitch,$(RUN_OPENROAD) flow/stitch.tcl)
+stitch: $(BUILD)/5_stitch.odb
+
+$(HASH)/6_1_cts: $(BUILD)/5_stitch.odb flow/cts.tcl $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
+	$(stamp)
+$(BUILD)/6_1_cts.odb: $(HASH)/6_1_cts
+	$(call run,6_1_cts,$(RUN_OPENROAD) flow/cts.tcl)
+cts: $(BUILD)/6_1_cts.odb
+
+$(HASH)/6_2_route: $(BUILD)/6_1_cts.odb flow/route.tcl $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
+	$(stamp)
+$(BUILD)/6_2_route.odb: $(HASH)/6_2_route
+	$(call run,6_2_route,$(RUN_OPENROAD) flow/route.tcl)
+route: $(BUILD)/6_2_route.odb
+
+# Final database, DEF, netlist and SPEF, then timing of both modes at SS and FF
+$(HASH)/6_final: $(BUILD)/6_2_route.odb flow/final.tcl flow/timing.tcl $(BACKEND) $(SDC) $(SHIFT_SDC) \
+  $(BACK_VIEWS) FORCE
+	$(stamp)
+$(BUILD)/6_final.odb: $(HASH)/6_final
+	$(call run,6_final,$(RUN_OPENROAD) flow/final.tcl)
+	$(call run,6_final_func,MODE=func $(RUN_OPENROAD) flow/timing.tcl)
+	$(call run,6_final_shift,MODE=shift $(RUN_OPENROAD) flow/timing.tcl)
+final: $(BUILD)/6_final.odb
+
+# GDS from the final DEF, the kit's cell layouts and, at the top, the partition's GDS
+$(HASH)/6_final_gds: $(BUILD)/6_final.odb flow/gds.py $(BACK_GDS) FORCE
+	$(stamp)
+$(BUILD)/6_final.gds: $(HASH)/6_final_gds
+	$(call run,6_final_gds,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/6_final.def --top $(LEVEL) \
+	  --tech $(KLAYOUT_TECH) $(addprefix --lef ,$(shell cat $(BUILD)/views.txt)) $(addprefix --gds ,$(CELL_GDS)) \
+	  $(if $(BACK_GDS),--block rss_port=$(PORT_GDS)) --allow-empty 'fake.*' --out $@)
+gds: $(BUILD)/6_final.gds
+
+# Views of the routed level: abstract LEF, a timing model per corner in a session of its own,
+# and copies of the netlist, SPEF and constraints
+$(HASH)/views: $(BUILD)/6_final.odb flow/views.tcl $(FLOW_LOAD) $(SDC) $(SHIFT_SDC) FORCE
+	$(stamp)
+$(BUILD)/views/$(LEVEL).lef: $(HASH)/views
+	$(call run,views_lef,VIEW=lef $(RUN_OPENROAD) flow/views.tcl)
+	$(call run,views_SS,VIEW=SS $(RUN_OPENROAD) flow/views.tcl)
+	$(call run,views_TT,VIEW=TT $(RUN_OPENROAD) flow/views.tcl)
+	$(call run,views_FF,VIEW=FF $(RUN_OPENROAD) flow/views.tcl)
+views: $(BUILD)/views/$(LEVEL).lef
+
+ifeq ($(LEVEL),rss_top)
+$(PORT_VIEWS) &: FORCE
+	@$(MAKE) --no-print-directory LEVEL=rss_port views
+$(PORT_GDS): FORCE
+	@$(MAKE) --no-print-directory LEVEL=rss_port gds
+endif
+
+backend: gds $(if $(filter rss_port,$(LEVEL)),views)
+
+# Checks of the routed level: a scan shift through every chain, clock insertion and skew
+# against the specification, and the clock trunk's share on the clock layers
+scan-shift: $(BUILD)/6_final.odb $(if $(filter rss_top,$(LEVEL)),build/rss_port/6_final.odb)
+	$(call run,scan_shift,flow/scan_shift)
+	@grep '^SCAN SHIFT' $(LOGS)/scan_shift.log | tail -1
+
+clock-check: $(BUILD)/6_final.odb
+	$(call run,clock_report,$(RUN_OPENROAD) flow/clock_report.tcl)
+	@cat $(REPORTS)/6_final.clock.summary.rpt
+
+trunk-check: $(BUILD)/6_final.odb
+	$(call run,trunk_layers,$(RUN_OPENROAD) flow/trunk_layers.tcl)
+	@grep trunk_share $(REPORTS)/6_final.trunk_layers.rpt
+
+backend-checks: scan-shift clock-check trunk-check

@@ -30,15 +30,17 @@ proc kit_liberty {corner flavour} {
 # Macros of each level
 set macro_cells(rss_port) {fakeram7_256x32 fakeregfile_128x64}
 set macro_cells(rss_top) {fakeram_256x128 fakeregfile_128x64 fakeregfile_32x46}
+# The partition's views: the placed abstract up to placement, the routed views after it
+set partition_views abstract
 proc macro_lef {cell} {
   if {$cell eq "rss_port"} {
-    return $::root/build/rss_port/abstract/rss_port.lef
+    return $::root/build/rss_port/$::partition_views/rss_port.lef
   }
   return [lsearch -inline $::longlife::macro_lef */$cell.lef]
 }
 proc macro_liberty {cell corner} {
   if {$cell eq "rss_port"} {
-    return $::root/build/rss_port/abstract/rss_port_$corner.lib
+    return $::root/build/rss_port/$::partition_views/rss_port_$corner.lib
   }
   # the fakeram views are typical only and serve every corner
   return [lsearch -inline $::longlife::macro_liberty */$cell.lib]
@@ -96,6 +98,41 @@ set max_slvt_share 0.25
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG* SDF* DFF*
 }
+
+# Scan chains: 0 to 6 on clk, 7 on ring_clk, stitched by location after placement
+set scan_chain_count 8
+set scan_chain_clock {clk clk clk clk clk clk clk ring_clk}
+set scan_column_width 3.0
+set scan_buffer_cell BUFx2_ASAP7_75t_L
+set lockup_cell DLLx1_ASAP7_75t_L
+# first flop of every reset_sync and sync_bit
+set synchronizer_first_stage *.stage
+
+# Clock tree: LVT buffers, macro clock pins on leaf buffers of their own, both corners repaired
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+# leaf buffer of a macro by the number of its clock pins
+set macro_leaf_buffer {1 BUFx12_ASAP7_75t_L 2 BUFx24_ASAP7_75t_L}
+# Routed slews came out up to 22% over the estimates that the repairs before routing see, most
+# on the scan enable's high-fanout nets, and hold up to 4 ps worse. Those repairs therefore aim
+# at 70% of the slew limit, split nets above 16 loads and keep 10 ps of hold.
+set hold_margin_ps 10
+set slew_margin_percent 30
+set repair_max_fanout 16
+# the top's feed of the partitions' clock pins, and delay buffers that balance it to the own tree
+set partition_leaf_buffer BUFx12_ASAP7_75t_L
+set partition_delay_buffer BUFx4_ASAP7_75t_L
+set partition_delay_limit 40
+# limits of the specification, measured by the clock report
+set max_insertion_ps(rss_port) 350
+set max_skew_ps(rss_port) 80
+set max_insertion_ps(rss_top) 590
+set max_skew_ps(rss_top) 100
+
+# Routing: the router's threads, and plain fill cells in every gap after detailed routing
+set route_thread_count 8
+set route_layer_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Constraints by mode, which carry the long-life derates and limits
 proc sdc_file {mode} {

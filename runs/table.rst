@@ -70,3 +70,13 @@ are not reached yet.
      - not run
      - 7,337
      - Placement of both levels
+   * - back end, scripts of this record's commit
+     - rss_port
+     - GDS
+     - +27.5
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 (router)
+     - see record
+     - Back end of the partition

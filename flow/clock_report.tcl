@@ -1,0 +1,70 @@
+# Clock insertion and skew of the routed level at SS and FF, on its extracted parasitics, against the specification's limits
+source [file join [file dirname [info script]] backend.tcl]
+
+load_checkpoint 6_final
+set ::clock_tree_built 1
+load_corners func
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+set report $build_dir/reports/6_final.clock
+set figures [clock_figures [clock_sinks]]
+write_clock_report $report.rpt $figures
+report_clock_skew -setup > $report.skew.rpt
+report_clock_skew -hold >> $report.skew.rpt
+
+set lines {}
+set failures 0
+dict for {clock corners} $figures {
+  dict for {corner values} $corners {
+    set late [dict get $values late]
+    set low [dict get $values low]
+    set high [dict get $values high]
+    set sinks [dict get $values sinks]
+    if {$level eq "rss_top"} {
+      # the partitions' clock pins stand for all their flops
+      set block_late -1e9
+      set block_low 1e9
+      set block_high -1e9
+      set port [partition_clock_figures]
+      foreach sink $sinks {
+        lassign $sink pin early arrival
+        set mid [expr {($early + $arrival) / 2}]
+        if {[string match u_port*/* $pin]} {
+          if {![dict exists $port $clock $corner]} {
+            error "the partition's clock report has no $clock at $corner"
+          }
+          set inside [dict get $port $clock $corner]
+          set block_late [expr {max($block_late, $arrival + [dict get $inside late])}]
+          set block_low [expr {min($block_low, $mid + [dict get $inside low])}]
+          set block_high [expr {max($block_high, $mid + [dict get $inside high])}]
+          lappend lines [format "%-9s %-3s %-24s pin %7.1f ps, its flops %7.1f to %7.1f ps" $clock $corner \
+            [lindex [split $pin /] 0] $mid [expr {$mid + [dict get $inside low]}] [expr {$mid + [dict get $inside high]}]]
+        } else {
+          set block_late [expr {max($block_late, $arrival)}]
+          set block_low [expr {min($block_low, $mid)}]
+          set block_high [expr {max($block_high, $mid)}]
+        }
+      }
+      set late $block_late
+      set low $block_low
+      set high $block_high
+    }
+    set skew [expr {$high - $low}]
+    set ok [expr {$late <= $max_insertion_ps($level) && $skew <= $max_skew_ps($level)}]
+    if {!$ok} {
+      incr failures
+    }
+    lappend lines [format "%-4s %-9s %-3s insertion %7.1f ps (limit %d), skew %6.1f ps (limit %d)" \
+      [expr {$ok ? "PASS" : "FAIL"}] $clock $corner $late $max_insertion_ps($level) $skew $max_skew_ps($level)]
+  }
+}
+set handle [open $report.summary.rpt w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+if {$failures} {
+  puts "clock_report: FAIL"
+  exit 1
+}
+puts "clock_report: PASS"
