@@ -12,8 +12,9 @@ placed instances with taps (four partitions of 21,767 and a top of 56,155 after 
 ![rss_top after placement](runs/rss_top_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and placed on their
-designed floorplans with timing met at placement. Clock trees, routing, GDS and the whole
-sign-off run are not done yet.
+designed floorplans with timing met at placement. The partition is also stitched, clocked,
+routed and streamed to GDS with timing met on its extraction. The top's back end and the whole
+sign-off run at both levels are not done yet.
 
 ## Targets
 
@@ -31,7 +32,8 @@ rests on typical-only views with a 10% derate and is an estimate.
 | outline | 2:1, partitions in a row on the south edge | 405.9 x 202.9 um, 2.000 | floorplan check |
 | SLVT share | at most 25% per level | 0.5% and 0.1% after placement | placement |
 | top global route | no overflow | 0 on M2 to M7 | placement |
-| clock insertion and skew | 350 ps / 80 ps in a partition, 590 ps / 100 ps across the block | not measured yet | |
+| partition after routing | no setup or hold miss at SS and FF | setup +27.5 ps (SS), hold +5.5 ps (FF), 0 router violations, 0 slew misses | back end of the partition |
+| clock insertion and skew | 350 ps / 80 ps in a partition, 590 ps / 100 ps across the block | partition 310.5 / 58.6 ps at SS after the tree; block not measured yet | back end of the partition |
 | clock trunk on M5-M6 / M6-M7 | at least 90% of length | not measured yet | |
 | static IR drop | 1.5% per level | not measured yet | |
 | sign-off | SIGNOFF PASS at both levels | not run in full | |
@@ -47,8 +49,8 @@ grid and scan flop swap. `make ci` passes on a clean clone in about 11 minutes.
 
 Open:
 
-- Scan chain stitching, clock trees, routing, GDS and hand-off views (only the partition's
-  placement abstract exists).
+- The top's scan stitching, clock tree, routing and GDS. The partition's routed views exist,
+  but the top's sign-off configuration still reads its placement abstract.
 - The whole sign-off run at both levels, and the flat timing, insertion, skew, trunk-layer and IR
   drop scripts.
 - A flow that loses its way to a replacement and returns with a number from 0 to 16 restarts at
@@ -80,6 +82,7 @@ needs and calls it.
 
     make place LEVEL=rss_port     # synthesis, floorplan, power grid, scan swap, placement
     make groute LEVEL=rss_top     # the top, with an abstract of the placed partition
+    make backend LEVEL=rss_port   # scan chains, clock tree, routing, final timing, GDS, views
     make model                    # Murphi models
 
 Each stage writes a checkpoint under `build/LEVEL/` and runs again only when the content of its
