@@ -8,10 +8,10 @@ four receive streams from the MAC and hands two descriptor streams to the queue 
 sequence order within each flow. What is seen at the pins is defined in the Interface, and sizes
 and timing are derived in the Specification.
 
-The layout of the top will change in a later pass. Every figure of the top below names the run
-that made it, and most come from the second top pass (run record Second pass of the top, rebuilt
-unchanged by the record Clean rebuild). Figures of the partition come from its signed-off
-database.
+Every figure below names the run that made it. Figures of both levels come from the release run
+of 667b1cd (run record Release run of 667b1cd), in which the partition is signed off and the top
+is not; the top's layout will change where it still misses. Figures of the partition are those
+of its signed-off database, which every run since b5893f4 has rebuilt unchanged.
 
 Pins
 ----
@@ -124,15 +124,15 @@ across the end channel, and the core clock pin is at the height of the band's so
 
 Every budget is the delay outside the block, and it counts from the mean clock arrival at the
 block's own registers, so the neighbour's launching or capturing flop should be clocked at that
-mean arrival (488.3 ps after the ``clk`` pin at SS in sign-off's run of the second top pass).
+mean arrival (527.2 ps after the ``clk`` pin at SS, 399.1 ps at TT and 325.1 ps at FF in the release run's sign-off; 406.1, 302.2 and 242.4 ps for ``ring_clk``).
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. ``rst_n`` and
 ``ring_rst_n`` are asynchronous and have no budget. ``scan_en`` must stay at 0 in functional
 operation, because its paths to the scan flops are timed only in ``shift``, at 100 MHz.
 
-The top does not meet its own timing yet. In the second top pass, sign-off read a setup slack
-of -36.6 ps at SS and a hold slack of -19.0 ps at FF, both inside the block, and 101 of the 287
-port registers were more than 50 ps from the mean clock arrival (57.2 ps at worst), which
-sign-off's port skew check does not accept.
+The top does not meet its own timing yet. In the release run, sign-off read a setup slack of
+-13.2 ps at SS on three endpoints and a hold slack of -0.9 ps at FF on one, all inside the block.
+The 287 port registers lie within 25.6 ps of their mean clock arrival at SS, which sign-off's
+port skew check accepts (limit 50 ps).
 
 Clocks
 ------
@@ -162,7 +162,7 @@ extracted parasitics of both levels and the long-life derates. The edge starts a
 no driver in front of it, so the neighbour adds its own driver. Earliest and latest are the
 early and late arrivals, and the mean and the skew are taken over the sinks' mid arrivals.
 
-.. list-table:: Clock arrival from the block's pins (second top pass, ``make views-compare LEVEL=rss_top``)
+.. list-table:: Clock arrival from the block's pins (release run of 667b1cd, ``make views-compare LEVEL=rss_top``)
    :header-rows: 1
 
    * - clock
@@ -173,47 +173,47 @@ early and late arrivals, and the mean and the skew are taken over the sinks' mid
      - skew (ps)
    * - ``clk``
      - SS
-     - 383.3
-     - 461.6
-     - 581.3
-     - 115.3
+     - 393.8
+     - 497.0
+     - 596.7
+     - 121.2
    * - ``clk``
      - TT
-     - 299.1
-     - 357.8
-     - 454.9
-     - 90.8
+     - 297.3
+     - 381.5
+     - 464.3
+     - 103.1
    * - ``clk``
      - FF
-     - 243.9
-     - 298.3
-     - 383.6
-     - 86.8
+     - 242.1
+     - 315.3
+     - 388.7
+     - 94.3
    * - ``ring_clk``
      - SS
-     - 271.7
-     - 329.9
-     - 442.3
-     - 113.8
+     - 346.6
+     - 420.9
+     - 565.8
+     - 147.4
    * - ``ring_clk``
      - TT
-     - 205.1
-     - 261.1
-     - 338.4
-     - 90.6
+     - 260.3
+     - 327.0
+     - 426.4
+     - 112.5
    * - ``ring_clk``
      - FF
-     - 167.3
-     - 221.1
-     - 278.7
-     - 76.9
+     - 210.6
+     - 273.3
+     - 345.9
+     - 92.4
 
-The project's flat timing check of the same pass, which drives the clock pin through a BUFx4 as
-the SDC does, reads 594.2 ps of insertion and 115.1 ps of skew for ``clk`` at SS and 389.5 ps and
-86.8 ps at FF. Both miss at SS, and both stand on the pending list. The partition's own tree,
-from its ``clk`` pin, spans 168.1 to 254.9 ps at SS, 131.5 to 197.0 ps at TT and 110.7 to 164.4
-ps at FF, with a skew of 50.2, 37.2 and 30.4 ps (``make views-compare LEVEL=rss_port`` on the
-signed-off partition).
+The project's flat timing check of the same run, which drives the clock pin through a BUFx4 as
+the SDC does, reads 615.1 ps of insertion and 121.2 ps of skew for ``clk`` at SS and 397.3 ps and
+94.3 ps at FF, and 147.4 ps of skew for ``ring_clk`` at SS. Insertion and skew miss at SS, and
+both stand on the pending list. The partition's own tree, from its ``clk`` pin, spans 168.1 to
+254.9 ps at SS, 131.5 to 197.0 ps at TT and 110.7 to 164.4 ps at FF, with a skew of 50.2, 37.2
+and 30.4 ps (``make views-compare LEVEL=rss_port`` on the signed-off partition).
 
 Resets
 ------
@@ -264,7 +264,7 @@ the ``ring_clk`` flops, so no chain changes clock. Each chain runs from ``scan_i
 the top's own segment, then through partitions 0, 1, 2 and 3, to ``scan_out[k]``. A lockup latch
 (DLLx1) sits at each of the four crossings between levels, which makes 32 in the block.
 
-.. list-table:: Chain lengths in flops (second top pass and the signed-off partition)
+.. list-table:: Chain lengths in flops (release run of 667b1cd, unchanged since the second top pass, and the signed-off partition)
    :header-rows: 1
 
    * - chain
@@ -317,7 +317,7 @@ Shift mode holds ``scan_en`` at 1 with both clocks at 100 MHz, and chain 7 shift
 ``ring_clk``. The scan flops (SDFH) have an inverting output only, so a chain can invert, and
 its polarity is taken from the netlist. ``scan_out`` is 0 in the RTL, since the chains are
 stitched in the netlist. The project's scan shift simulation flushed a pattern through all eight
-chains of the second pass's netlists with no mismatch.
+chains of the release run's netlists with no mismatch (34.6 minutes of Icarus at the top).
 
 Power
 -----
@@ -329,33 +329,34 @@ chip's own wires, since nothing of the block's but its grid lies above M7. Insid
 straps over each partition join the partition's M6 supply straps, which are its supply pins, to
 the M8 and M9 mesh.
 
-.. list-table:: Power with the workload's activity, at TT
+.. list-table:: Power with the workload's activity, at TT (release run of 667b1cd)
    :header-rows: 1
 
    * - part
      - power (mW)
      - run
    * - whole block
-     - 142.3
-     - sign-off of the second top pass
+     - 181.8
+     - sign-off of the top
    * - four partitions
-     - 65.0 (16.25 each)
+     - 87.7 (21.93 each)
      - sign-off of the partition
    * - the top's 14 SRAM macros
-     - 66.4
-     - sign-off of the second top pass
+     - 66.6
+     - sign-off of the top, less the partitions
    * - the top's own logic and clock tree
-     - 10.9
-     - sign-off of the second top pass
+     - 27.5 (clock tree 11.6)
+     - sign-off of the top
 
-The SRAM figures come from the kit's typical-only views at the workload's activity, 2.8 mW for
-each slot memory and 5.5 mW for each register file, and are estimates. They are well above the
-1.5 mW for each macro that the Specification assumes.
+The SRAM figures come from the kit's typical-only views at the workload's activity and are
+estimates. They are well above the 1.5 mW for each macro that the Specification assumes. The
+top's own logic carries 9,657 hold buffers in the release run, inserted for about 4,200 hold
+endpoints that failed before repair, 2,249 of them scan inputs.
 
 Static IR drop adds across the levels, so each level keeps 1.5% of the supply and the block 3%
-in all. The partition reads 0.69% in its sign-off run. The top read 3.75% on ``VDD`` and 2.71%
-on ``VSS`` in the second pass, worst in the strip under the partitions and at a context store
-register file, so its share is not met yet.
+in all. The partition reads 0.70% in its sign-off run. The top reads 1.63% on ``VDD`` and 1.34%
+on ``VSS`` in the release run, worst in the 6 um strip between partition 2 and the south edge,
+so its ``VDD`` share is not met yet.
 
 Hand-off views
 --------------
@@ -424,7 +425,7 @@ every long-life derate. Every port is timed against its clock's edge at the bloc
 input the table gives the setup and hold requirement at the pin, as a Liberty constraint states
 it, and for an output the latest and the earliest clock to output into 4 fF.
 
-.. list-table:: rss_top, model with the parent's derates / routed block in ps (second top pass)
+.. list-table:: rss_top, model with the parent's derates / routed block in ps (release run of 667b1cd)
    :header-rows: 1
 
    * - port, figure
@@ -432,37 +433,37 @@ it, and for an output the latest and the earliest clock to output into 4 fF.
      - TT
      - FF
    * - ``rx0_tdata[0]`` setup
-     - -241.3 / -204.6
-     - -213.4 / -185.1
-     - -191.0 / -167.9
+     - -239.4 / -197.0
+     - -210.0 / -178.1
+     - -189.2 / -163.3
    * - ``rx0_tdata[0]`` hold
-     - 285.2 / 332.4
-     - 244.8 / 279.6
-     - 220.4 / 248.2
+     - 300.0 / 351.5
+     - 246.4 / 284.5
+     - 218.3 / 249.5
    * - ``qm0_ready`` setup
-     - -117.9 / -67.6
-     - -108.1 / -71.2
-     - -99.0 / -69.7
+     - -182.1 / -133.5
+     - -151.2 / -117.6
+     - -128.0 / -102.4
    * - ``qm0_desc[0]`` latest
-     - 755.5 / 751.8
-     - 578.8 / 575.0
-     - 478.7 / 474.8
+     - 757.3 / 754.6
+     - 569.7 / 567.0
+     - 461.7 / 458.9
    * - ``qm0_desc[0]`` earliest
-     - 657.8 / 629.3
-     - 503.2 / 481.7
-     - 415.8 / 398.8
+     - 659.6 / 634.5
+     - 494.8 / 476.9
+     - 400.6 / 386.8
    * - ``ring_in[47]`` setup
-     - 267.4 / 331.3
-     - 157.0 / 203.5
-     - 97.9 / 134.4
+     - 206.1 / 277.0
+     - 113.8 / 165.1
+     - 64.1 / 104.3
    * - ``ring_in[0]`` hold
-     - 159.5 / 196.1
-     - 138.9 / 166.8
-     - 131.1 / 153.4
+     - 202.1 / 245.7
+     - 168.7 / 201.6
+     - 148.4 / 175.3
    * - ``ring_out_ready`` earliest
-     - 658.4 / 639.0
-     - 486.3 / 472.8
-     - 387.9 / 377.9
+     - 627.9 / 610.4
+     - 461.6 / 449.5
+     - 365.8 / 356.9
 
 .. list-table:: rss_port, model with the parent's derates / routed partition in ps (signed-off partition)
    :header-rows: 1
@@ -489,11 +490,11 @@ it, and for an output the latest and the earliest clock to output into 4 fF.
      - 193.4 / 183.8
 
 OpenSTA sets the derates aside while it writes a model, so every arc of the model is underated,
-and the model alone is 8 to 65 ps optimistic in every figure. The parent's cell derates then
+and the model alone is 8 to 71 ps optimistic in every figure. The parent's cell derates then
 bring an output's latest clock to output within 4 ps of the block. They do not reach an input's
-setup and hold constraints, which stay 19 to 64 ps optimistic at the top and 8 to 49 ps in the
+setup and hold constraints, which stay 19 to 71 ps optimistic at the top and 8 to 49 ps in the
 partition. An output has one arc, taken from its slowest path, so its earliest clock to output
-also stays 6 to 29 ps optimistic. At the chip level the block's models must therefore be timed
+also stays 9 to 27 ps optimistic at the top. At the chip level the block's models must therefore be timed
 with the long-life cell derates on the block instance and with these differences kept as margin
 at the ports, or the block must be timed flat with its netlists and SPEF as described above.
 The top's own sign-off reads the partition through its model in the same way, so the project's
@@ -555,4 +556,5 @@ What rests on estimates
   included, because the SRAM views are typical only. They are derated by 10% at every corner
   (late 1.14 with the aging derate, early 0.90).
 - The SRAMs' power and every IR drop that rests on it.
-- Every figure of the top, which comes from the second top pass and will change with the next.
+- Every figure of the top, which comes from the release run and will change where the top still
+  misses.

@@ -209,3 +209,43 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      -
      -
      - Fourth pass of the top
+   * - release run of 667b1cd (fifth top pass), global route after its repair
+     - rss_top
+     - global route
+     - -41.1 (estimate)
+     - -436
+     - -5.5 (FF, estimate)
+     - 0
+     -
+     -
+     - Release run of 667b1cd
+   * - release run of 667b1cd (fifth top pass), detailed route, extracted before repair
+     - rss_top
+     - detailed route
+     - -15.5
+     - -37
+     - -5.8 (FF)
+     - 0
+     - 0 router violations
+     -
+     - Release run of 667b1cd
+   * - release run of 667b1cd (fifth top pass), after the repair stage, sign-off
+     - rss_top
+     - GDS, sign-off
+     - -13.2
+     - -19
+     - -0.9 (FF)
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,333
+     - Release run of 667b1cd
+   * - release run of 667b1cd, sign-off
+     - rss_port
+     - GDS, sign-off
+     - +33.7
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 3,461
+     - Release run of 667b1cd

@@ -7,22 +7,21 @@ queue in a 512-entry indirection table. The top (`rss_top`) sends each descripto
 flow-tracker banks, which deliver packets in sequence order per flow, stage early ones within a
 16-packet window and release them when the gap fills or on a timeout. It is implemented on ASAP7
 for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four partitions of
-21,767 placed instances and a top of about 78,000 after routing, in a die of 405.888 x 202.944 um.
+25,578 placed cells and a top of 64,086 after routing (release run), in a die of 405.888 x 202.944 um.
 
-![rss_top after routing, with fill (third pass, scripts of ead4f17)](runs/rss_top_third_pass.png)
+![rss_top after routing, with fill (release run of 667b1cd)](runs/rss_top_fifth_pass.png)
 
-The design is **not signed off at the top**. A fourth top pass (flow of 34a38b3,
-`runs/top_fourth_pass.rst`) was routed and repaired but not yet signed off: setup -38.2 ps at SS
-and hold -20.3 ps at FF on its extraction after the repair stage, 0 router violations. The flow
-now clocks the top's macros 40 ps early, which took global route's setup from -107.0 to -41.1 ps;
-that change is not yet routed. Figures below are the third pass's sign-off unless a row says
-otherwise. The partition `rss_port` passes the whole sign-off
-run (SIGNOFF PASS, every group, `func` and `shift`, SS, TT and FF); its last whole run is the one
-recorded with the workload's power window in `runs/verification.rst`. The top has had three
-passes to a routed database. The third, with the scripts of ead4f17, routes without a violation
-and passes lvs, equivalence, the RTL check, crossings, power and port skew, but misses setup,
-hold, slew, clock slew, a drc rule and IR on VDD, as `signoff/pending` lists. The RTL is frozen
-at 10fc27e.
+Release 1.0 is commit 667b1cd (`doc/release.rst`). A clean `make signoff` of that commit
+rebuilt both levels to GDS and views and ran the project's checks and the sign-off command at
+each level, in 4 h 53 min (`runs/release_run.rst`). The partition `rss_port` passes the whole
+sign-off run (SIGNOFF PASS, every group, `func` and `shift`, SS, TT and FF), with the release
+bars too. **The top `rss_top` is not signed off.** In the release run it routes without a
+violation and passes lvs, drc, equivalence, the RTL check, crossings, clocks (clock transition
+and port skew), power, the bench, coverage and mutants, but misses setup by 13.2 ps on 3
+endpoints and hold by 0.9 ps on one, the 90 ps slew limit on 21 clock buffer inputs, and IR
+drop on VDD (1.63% against 1.5%); the project's own checks miss the block's clock insertion and
+skew (615.1 / 121.2 ps flat at SS against 590 / 100) and the trunk share (88.3% against 90%).
+`signoff/pending` lists each miss. The RTL is frozen at 10fc27e.
 
 ## Targets
 
@@ -31,23 +30,23 @@ rests on typical-only views with a 10% derate and is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS with the long-life derates | setup +33.7 ps, hold +4.6 ps (sign-off, extracted) | whole sign-off of rss_port, scripts of b5893f4, repeated by the clean rebuild of 7d3361a |
-| core clock, top | 1.0 GHz at SS | setup -44.6 ps at SS (77 endpoints, TNS -850 ps), hold -24.8 ps at FF (26 endpoints, TNS -147 ps); second pass -36.6 / -19.0 ps (miss) | sign-off of the third top pass, scripts of ead4f17 |
+| core clock, partition | 1.0 GHz at SS with the long-life derates | setup +33.7 ps, hold +4.6 ps (sign-off, extracted) | sign-off of rss_port, release run of 667b1cd (as in every run since b5893f4) |
+| core clock, top | 1.0 GHz at SS | setup -13.2 ps at SS (3 of 22,585 endpoints, TNS -19.0 ps), hold -0.9 ps at FF (1 endpoint) in `func` and `shift` (miss; third pass -44.6 / -24.8 ps) | sign-off and flat timing, release run of 667b1cd |
 | latency, last tuple beat to descriptor | at most 18 cycles | 16 cycles; 15 for each of 64 frames sent alone after the sustained traffic | bench `latency`, bench `workload` |
 | minimum frames on every port | at least 200 Gb/s | 335 Gb/s accepted by the slowest port, `tready` high at 200 Gb/s on every port, 64 of 64 flows in order, each checked by the run | bench `workload` |
 | partition size | about 22,000 cells | 18,736 synthesized | sign-off of rss_port |
 | top size | about 38,000 own cells (corrected from the first estimate of 17,000) | 38,225 synthesized (35,448 without buffers and ties) | sign-off of rss_top |
 | partition starting utilization | 52% | 52.0% | floorplan check |
 | outline | 2:1, partitions in a row on the south edge | 405.888 x 202.944 um (82,372 um2), partitions 88.56 x 88.56 um, band 108.2 um | floorplan check, die-area goals |
-| SLVT share | at most 25% per level | 0.4% partition, 0.3% top | level figures, third top pass |
-| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 283.6 / 51.5 ps at SS; block 649.7 / 131.4 ps at SS and 422.1 / 100.7 ps at FF, flat (miss; second pass 594.2 / 115.1 ps) | clock check, flat timing of the third top pass |
-| port skew at the port registers | sign-off's bar | passes at SS, TT and FF (second pass 57.2 ps, miss) | sign-off of the third top pass |
-| clock transition | 45 ps | partition passes; top 208.2 ps at TT on 111 of 9,801 sink pins (miss; second pass 170.9 ps on 94) | sign-off of the third top pass |
-| data transition | 90 ps | partition passes; top 127 pins over at SS, worst 310 ps on a scan return net (miss) | sign-off of the third top pass |
-| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 90.6%; top 86.6% (miss) | trunk check, third top pass |
-| static IR drop | 1.5% per level | partition 0.45% VDD, 0.70% VSS; top 1.81% VDD (miss), 0.89% VSS (second pass 3.75% / 2.71%) | sign-off's ir check, partition record run and third top pass |
-| routing | no violation | partition 0; top 0 router violations, lvs clean, 46 drc markers on the clock feeds' double width (M6.W.3, M7.W.3, miss) | route summary and sign-off of the third top pass |
-| sign-off | SIGNOFF PASS at both levels | rss_port PASS; rss_top not signed off (slack, clocks, electrical, ir, drc and record) | runs/signoff.csv, sign-off of the third top pass |
+| SLVT share | at most 25% per level | 0.4% partition, 0.7% top | level figures, release run of 667b1cd |
+| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 283.6 / 51.5 ps at SS; block `clk` 615.1 / 121.2 ps at SS and 397.3 / 94.3 ps at FF, `ring_clk` 576.8 / 147.4 ps at SS, flat (miss; third pass `clk` 649.7 / 131.4 ps) | clock check and flat timing, release run of 667b1cd |
+| port skew at the port registers | sign-off's bar (50 ps) | 25.6 ps at SS, 23.4 ps at FF, 0 of 287 port registers over | sign-off, release run of 667b1cd |
+| clock transition | 45 ps | partition passes; top 36.8 ps at TT, 0 of 9,801 sink pins over (third pass 208.2 ps on 111) | sign-off, release run of 667b1cd |
+| data transition | 90 ps | partition passes; top 21 pins over at SS, TT and FF, all clock buffer inputs, worst 149.3 ps at SS (miss; third pass 127 pins) | sign-off, release run of 667b1cd |
+| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 90.6%; top 88.3% of 16,549 um (miss; third pass 86.6%) | trunk check, release run of 667b1cd |
+| static IR drop | 1.5% per level | partition 0.45% VDD, 0.70% VSS; top 1.63% VDD (miss), 1.34% VSS (third pass 1.81% / 0.89%) | sign-off's ir check, release run of 667b1cd |
+| routing | no violation | partition 0; top 0 router violations, lvs and drc clean | route summary and sign-off, release run of 667b1cd |
+| sign-off | SIGNOFF PASS at both levels | rss_port PASS, also with the release bars; rss_top not signed off (slack, electrical, ir and record open) | sign-off and `--release` runs, release run of 667b1cd |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
@@ -68,29 +67,26 @@ partition from synthesis to a signed-off GDS. `make ci` passes on a clean clone.
 
 Open:
 
-- The top. Its third pass (`runs/top_third_pass.rst`) put the specification's power grid and
-  the designed clock feeds into the flow. IR on VSS and the port registers' skew now pass, and
-  VDD dropped from 3.75 to 1.81%. Setup (-44.6 ps), hold (-24.8 ps at FF), clock transition
-  (111 sink pins over 45 ps), data transition (127 pins), block insertion and skew (649.7 and
-  131.4 ps flat at SS) and the trunk share (86.6%) are missed. The top's own clock sinks spread
-  from about 55 ps in the tree stage's estimate to 131 ps after routing, so the next pass must
-  bound the leaf and branch nets before routing (clock-plan review, rows C3 and C4).
-- The clock feeds' double-width rule broke the kit's width rule on M6 and M7 (46 drc markers).
-  The rule is now double spacing at the layers' own width, which the next route will show.
-- The trunk from each clock pin to the tree builder's root was not built on the third pass,
-  because the tree builder's own repair buffers stood at the pin (review row C1). Taking them
-  out and delaying the own side on the trunk made the tree stage worse (702.6 ps of insertion in
-  the estimate), so that change was not kept.
-- The repair stage (`make eco`, `runs/top_repair_stage.rst`) destroys every wire and routes
-  the whole top again. Its one routed run lost setup through a chain of small buffers on a scan
-  return net, timed without wire parasitics. A stage that changes few cells and reroutes only
-  their nets was tried (`runs/eco_changed_nets.rst`): it took setup from -36.6 to -26.7 ps and
-  hold at FF to +5.1 ps in estimates with 384 cells added, but its detailed route stops with
-  DRT-1231 on pins it never touched, at both levels, so it is not in the flow. The top's third
-  pass was judged without a repair stage.
+- The top. The release run (`runs/release_run.rst`) misses setup by 13.2 ps at SS on three
+  endpoints, the worst behind a hold buffer that the hold repair put on the launching register's
+  output, and hold by 0.9 ps at FF on one scan input. These are the last violations, and a
+  scripted ECO on the routed database is the next step: a flavour swap on the three paths needs
+  no new wiring. 21 clock buffer inputs break the 90 ps slew limit (the ring clock's feed into
+  partition 2 and the leaves below bank 2's context clock gate), IR drop on VDD reads 1.63% in
+  the strip under partition 2, the block's clock reads 615.1 ps of insertion and 121.2 ps of
+  skew flat at SS (`ring_clk` 147.4 ps of skew), and 88.3% of the top's clock trunk lies on
+  M6-M7.
+- The top's clock trunk still carries the tree builder's signal buffers ahead of its root
+  (review row C1), and the ring clock's own side has no budget of its own (review row C10).
+- Global route missed the project's 10 ps rule in the release run (setup -41.1 ps after its
+  repair, on `scan_out[6]`, which `func` times at 1 GHz against a 400 ps budget); the detailed
+  route went on because the release must end in a routed database.
+- The repair stage (`make eco`) routes the whole top again (87 minutes in the release run). A
+  stage that reroutes only the changed nets stops with DRT-1231 on pins it never touched, at
+  both levels (`runs/eco_changed_nets.rst`), so it is not in the flow.
 - The partition's Liberty models come out of OpenSTA without the SDC's derates, so the top's
-  sign-off reads the partition boundary optimistically by up to 65 ps. Flat timing covers those
-  paths (`runs/handoff_views.rst`).
+  sign-off reads the partition boundary optimistically by up to 71 ps. Flat timing covers those
+  paths (`runs/handoff_views.rst`, integration notes).
 - Review items M1 and M2: the outcome is the specified one and the bench checks it, but a
   two-way table cannot tell a replaced flow from a new one.
 - In the RTL check, 24 of 33,250 compare points (bits 64 and 65 of the banks' ca_data, cb_data
@@ -146,6 +142,7 @@ integration notes (`doc/integration.rst`) give their use.
 
 ## Documents
 
-The specification, interface, bank pipeline, design review and integration notes are in `doc/`.
+The specification, interface, bank pipeline, design review, integration notes and the release
+note of 1.0 are in `doc/`.
 `runs/` holds the runs table, a record of each run that decided something, and the layout
 pictures.
