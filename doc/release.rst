@@ -48,7 +48,8 @@ Verdicts
      - all PASS
    * - ``rss_top``
      - SIGNOFF FAIL: 24 passed; failed drc, clocks; open ir, slack, electrical, record
-     - not ended when this note was first written
+     - SIGNOFF FAIL: 24 passed; failed ir, drc, slack, clocks, electrical, record (every open
+       item fails under the release bars)
      - scan shift, SLVT share, floorplan and four-state reset PASS; flat timing, flat clock,
        clock check and trunk share MISS
 

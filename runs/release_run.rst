@@ -199,8 +199,20 @@ The project's own checks of the top:
 
 At FF the flat clock reads 397.3 ps of insertion and 94.3 ps of skew for ``clk``.
 
-The top's ``--release`` run had not ended when this record was first written; its verdict
-follows below once it has.
+The top's ``--release`` run (4 cores, beside the sign-off run, 07:07 to 08:00) read the same
+figures, and under the release bars every open item fails:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 900 s
+   FAIL  slack        33 of 36 items passed, 903 s
+   FAIL  ir           1 of 2 items passed, 1020 s
+   FAIL  clocks       16 of 17 items passed, 2234 s
+   FAIL  drc          3 of 4 items passed, 2996 s
+   SIGNOFF FAIL rss_top (not signed off): 24 passed; failed: ir, drc, slack, clocks, electrical,
+           record; not applicable: frozen, antenna, rebuilt, faults
+
+As in the sign-off run, clocks and drc failed only on their stale pending rows.
 
 What this run decides
 ---------------------
@@ -213,6 +225,12 @@ What this run decides
   start with a hold buffer and a BUFx4 on a register's output, and a swap of cells on them to
   the SLVT flavour, or a move of the hold buffers onto the short path's branch, needs no new
   wiring for the first and little for the second.
+- A scratch session on the final database, with its extraction kept, swapped the 39 cells of the
+  failing setup paths (every LVT logic cell on the paths below 0 ps, up to 20 a path group and 4 an
+  endpoint, clock cells and hold buffers left out) to the SLVT flavour of the same footprint: setup at SS went
+  from -13.2 to 0.0 ps in the flow's timing (to a tenth of a picosecond, so no margin), hold stayed at -0.9 ps at FF. The hold miss is a
+  flop, one HB4xp67 and a scan input, and needs a little more delay on that one net. The
+  script of that session is not in the repository, and the swap is not in the flow.
 - The 21 slew misses are all clock buffer inputs, on the ring clock's feed into partition 2 and
   on the leaves below bank 2's context clock gate, and need drivers sized up or nets split
   before routing. IR on VDD needs 0.13 points in the strip under partition 2, and the trunk
