@@ -19,6 +19,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# Runs pdngen with every grid layer closed over the given rectangles, so that a pass adds
+# straps and vias only outside them
+proc pdngen_outside {closed} {
+  set blockages {}
+  foreach name {M2 M3 M4 M5 M6 M7 M8} {
+    foreach rect $closed {
+      lappend blockages [odb::dbObstruction_create $::block [$::tech findLayer $name] {*}$rect]
+    }
+  }
+  suppress_message PDN 110
+  pdngen
+  unsuppress_message PDN 110
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+
 # Top mesh on M8 and M9. Outside the partitions it reaches the M5 straps by stacked vias, which
 # leaves M7 free for signals there. Cuts at 0.08 um pitch on V5 to V7 and 0.114 um on V8 keep the
 # via spacing of the rule deck, which pdngen's default arrays break.
@@ -115,6 +132,23 @@ if {$level eq "rss_top"} {
     }
   }
 
+  # M7 straps of each partition, to be carried down over its strip
+  set m7 [$tech findLayer M7]
+  set drops {}
+  foreach inst [instances_of rss_port] {
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+      foreach wire [[$block findNet $net] getSWires] {
+        foreach shape [$wire getWires] {
+          if {![$shape isVia] && [$shape getTechLayer] eq $m7 && [$shape xMin] >= [$box xMin]
+              && [$shape xMax] <= [$box xMax] && [$shape yMin] < [$box yMin] + [micron 5.4]} {
+            lappend drops $net [expr {([$shape xMin] + [$shape xMax]) / 2}] [$shape yMin] $wire
+          }
+        }
+      }
+    }
+  }
+
   pdngen -reset
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name strip -voltage_domains CORE
@@ -123,8 +157,16 @@ if {$level eq "rss_top"} {
     add_pdn_stripe -grid strip -layer M5 -width 0.024 -pitch [um [$core dx]] -number_of_straps 1 \
       -offset [um [expr {$x - [$core xMin]}]] -nets $net -extend_to_boundary
   }
+  foreach {net x bottom wire} $drops {
+    if {$net eq "VSS"} {
+      add_pdn_stripe -grid strip -layer M7 -width 0.544 -pitch [um [$core dx]] -number_of_straps 1 \
+        -offset [um [expr {$x - [$core xMin]}]] -nets $net -extend_to_boundary
+    }
+  }
   add_pdn_connect -grid strip -layers {M2 M5}
   add_pdn_connect -grid strip -layers {M5 M6}
+  add_pdn_connect -grid strip -layers {M6 M7} -cut_pitch 0.08
+  add_pdn_connect -grid strip -layers {M7 M8} -cut_pitch 0.08
 
   # This pass sees the whole grid again and would add vias wherever the first pass left none,
   # so every layer is closed to it outside the strips. The stubs stay 0.24 um or more below the
@@ -142,19 +184,35 @@ if {$level eq "rss_top"} {
     set x [[$inst getBBox] xMax]
   }
   lappend closed [list $x [$die yMin] [$die xMax] $strip_top]
-  set strip_blockages {}
-  foreach name {M2 M3 M4 M5 M6 M7 M8} {
-    foreach rect $closed {
-      lappend strip_blockages [odb::dbObstruction_create $block [$tech findLayer $name] {*}$rect]
+  pdngen_outside $closed
+
+  # pdngen drops a VDD piece, since its one new via would be the M6 one, so each VDD strap is
+  # carried down by hand to the strip's M6 VDD strap with the VSS drops' own M6 to M7 via
+  set m6 [$tech findLayer M6]
+  set strip_rail ""
+  set drop_via ""
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape yMax] >= $strip_top} {
+          continue
+        }
+        if {$net eq "VDD" && ![$shape isVia] && [$shape getTechLayer] eq $m6 && [$shape getDX] > [$core dx] / 2} {
+          set strip_rail $shape
+        }
+        if {$net eq "VSS" && [$shape isVia] && [$shape getBlockVia] ne "NULL"
+            && [[$shape getBlockVia] getBottomLayer] eq $m6 && [$shape getDX] == [micron 0.544]} {
+          set drop_via [$shape getBlockVia]
+        }
+      }
     }
   }
-
-  suppress_message PDN 110
-  pdngen
-  unsuppress_message PDN 110
-
-  foreach blockage $strip_blockages {
-    odb::dbObstruction_destroy $blockage
+  set half_width [micron 0.272]
+  foreach {net x bottom wire} $drops {
+    if {$net eq "VDD"} {
+      odb::dbSBox_create $wire $m7 [expr {$x - $half_width}] [$strip_rail yMin] [expr {$x + $half_width}] $bottom STRIPE
+      odb::dbSBox_create $wire $drop_via $x [expr {([$strip_rail yMin] + [$strip_rail yMax]) / 2}] STRIPE
+    }
   }
 
   # pdngen leaves the M3 of each stub's stacked via at 18 x 34 nm, below the 666 nm2 minimum
@@ -176,7 +234,81 @@ if {$level eq "rss_top"} {
       }
     }
   }
-  puts "Strip stubs: [expr {[llength $stubs] / 2}], M3 patches: $patches"
+  # Halo edges: the core straps stop at every macro halo, and where a halo cuts the VDD strap of
+  # a pair the rails run on for up to 5.4 um with no feed, which left clock leaf buffers at the
+  # west edge of bank 2's slot macro 1.58% down. A third pass puts a pair of core straps at the
+  # half pitch outside each side of every macro halo, with the core's stacks to the M8 mesh.
+  # Every layer is closed to it outside those columns and inside every halo.
+  set pitch [micron 5.4]
+  set first [expr {[$core xMin] + [micron 3.0]}]
+  set half_width [micron 0.06]
+  set pair [micron 0.192]
+  set margin [micron 0.2]
+  set edge_straps {}
+  set windows {}
+  set halos {}
+  foreach cell $macro_cells($level) {
+    foreach inst [instances_of $cell] {
+      set box [$inst getBBox]
+      set low [expr {max([$box yMin] - $halo, [$core yMin])}]
+      set high [expr {min([$box yMax] + $halo, [$core yMax])}]
+      lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      set west [expr {[$box xMin] - $halo - $pair - $half_width}]
+      set east [expr {[$box xMax] + $halo + $half_width}]
+      foreach x [list \
+          [expr {$first + int(floor(double($west - $first) / $pitch)) * $pitch}] \
+          [expr {$first + int(ceil(double($east - $first) / $pitch)) * $pitch}]] {
+        if {$x - $half_width < [$core xMin] || $x + $pair + $half_width > [$core xMax]} {
+          continue
+        }
+        lappend edge_straps $x
+        lappend windows [list [expr {$x - $half_width - $margin}] $low \
+          [expr {$x + $pair + $half_width + $margin}] $high]
+      }
+    }
+  }
+
+  pdngen -reset
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name edges -voltage_domains CORE
+  foreach x $edge_straps {
+    add_pdn_stripe -grid edges -layer M5 -width 0.12 -spacing 0.072 -pitch [um [$core dx]] \
+      -number_of_straps 1 -offset [um [expr {$x - [$core xMin]}]] -extend_to_boundary
+  }
+  add_pdn_connect -grid edges -layers {M2 M5}
+  add_pdn_connect -grid edges -layers {M5 M6}
+  add_pdn_connect -grid edges -layers {M5 M8} -cut_pitch 0.08 -max_rows 5
+
+  # closed area: the die less the columns, by vertical slabs, and every halo
+  set xs [list [$die xMin] [$die xMax]]
+  foreach rect $windows {
+    lappend xs [lindex $rect 0] [lindex $rect 2]
+  }
+  set xs [lsort -integer -unique $xs]
+  set closed $halos
+  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    set spans {}
+    foreach rect $windows {
+      if {[lindex $rect 0] <= $left && [lindex $rect 2] >= $right} {
+        lappend spans [list [lindex $rect 1] [lindex $rect 3]]
+      }
+    }
+    set y [$die yMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      if {[lindex $span 0] > $y} {
+        lappend closed [list $left $y $right [lindex $span 0]]
+      }
+      set y [expr {max($y, [lindex $span 1])}]
+    }
+    if {$y < [$die yMax]} {
+      lappend closed [list $left $y $right [$die yMax]]
+    }
+  }
+  pdngen_outside $closed
+  puts "Halo edge strap pairs: [llength $edge_straps]"
+
+  puts "Strip stubs: [expr {[llength $stubs] / 2}], M7 drops: [expr {[llength $drops] / 4}], M3 patches: $patches"
 }
 
 # Every supply pin on its net, and each net one connected grid

@@ -28,7 +28,11 @@ if {$step eq "global"} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
     -clock [join $clock_layers($level) -]
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level) $route_layer_adjustment
-  tee -variable route_text [list global_route -congestion_report_file $report.congestion.rpt -verbose]
+  # Resistance-aware layer assignment puts long nets on the upper layers. Without it the top's
+  # scan returns ran 100 um on M2 and M3, and clock nets beside the slot macros took detours that
+  # left 150 to 200 ps at their loads. The partition has no such nets and keeps the plain mode.
+  set layer_mode [expr {$level eq "rss_top" ? {-resistance_aware} : {}}]
+  tee -variable route_text [list global_route {*}$layer_mode -congestion_report_file $report.congestion.rpt -verbose]
   set summary [overflow_lines $route_text global]
 
   # Repair on global-route parasitics, electrical in the base flavour first
@@ -44,6 +48,23 @@ if {$step eq "global"} {
   lappend summary {*}[overflow_lines $route_text repaired]
   estimate_parasitics -global_routing
   lappend summary {*}[slack_lines repaired]
+
+  # Clock buffer and gate inputs over 80 ps here reach about 85 ps on the extraction, which
+  # reads their slews at 0.94 of this estimate (p99 1.06), so they are counted before the
+  # detailed route
+  set clock_inputs_over 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach load [loads_of $net] {
+      if {[regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]
+          && [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max] > 80} {
+        incr clock_inputs_over
+      }
+    }
+  }
+  lappend summary [format "%-36s %d" repaired_clock_inputs_over_80ps $clock_inputs_over]
 
   # Clock sinks on the global route's layers, which the leaf nets' estimate before it lacks
   set figures [clock_figures [clock_sinks]]

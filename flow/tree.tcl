@@ -161,10 +161,12 @@ proc output_of {buffer} {
 # the net at the far end. The midway buffer drives the first hop of every run, and with 65 um
 # hops its slew reached 47 ps in the placement estimate against the 45 ps clock limit.
 set feed_hop_um 50.0
-proc feed_run {name net x0 y0 x1 y1} {
+proc feed_run {name net x0 y0 x1 y1 {hops 0}} {
   set across [expr {abs($x1 - $x0)}]
   set length [expr {$across + abs($y1 - $y0)}]
-  set hops [expr {max(1, int(ceil([um $length] / $::feed_hop_um)))}]
+  if {$hops < 1} {
+    set hops [expr {max(1, int(ceil([um $length] / $::feed_hop_um)))}]
+  }
   for {set i 1} {$i < $hops} {incr i} {
     set along [expr {$length * $i / double($hops)}]
     if {$along <= $across} {
@@ -1101,13 +1103,26 @@ dict for {clock pins} $partition_pins {
     set pair_x [expr {([lindex $members 0 0] + [lindex $members end 0]) / 2}]
     set run [feed_run clkbuf_feed_${clock}_pair${pair} [output_of $centre] $centre_x $band_y $pair_x $band_y]
     set pair_buffer [add_buffer $cts_root_buffer clkbuf_feed_${clock}_pair$pair $pair_x $band_y $run]
+
+    # Each leaf has a run of its own, along the band and then down its channel, with as many
+    # repeaters as the pair's longest run. One net from the pair buffer to both ring_clk leaves
+    # in the channels got its Steiner point inside a partition and was routed under the row,
+    # 290 um for a 150 um span, which gave 149 ps at a leaf's input.
+    set leaves {}
+    set hops 1
     foreach member $members {
       set iterm [lindex $member 1]
       lassign [box_centre [$iterm getBBox]] x y
       lassign [beside_pin [$iterm getInst] $x $y [[ord::get_db] findMaster $partition_leaf_buffer]] lx ly
-      set leaf [add_buffer $partition_leaf_buffer clkbuf_feed_${clock}_[[$iterm getInst] getName] $lx $ly \
-        [output_of $pair_buffer]]
-      $iterm connect [output_of $leaf]
+      lappend leaves [list $iterm $lx $ly]
+      set hops [expr {max($hops, int(ceil([um [expr {abs($lx - $pair_x) + abs($ly - $band_y)}]] / $feed_hop_um)))}]
+    }
+    foreach leaf $leaves {
+      lassign $leaf iterm lx ly
+      set name clkbuf_feed_${clock}_[[$iterm getInst] getName]
+      set run [feed_run $name [output_of $pair_buffer] $pair_x $band_y $lx $ly $hops]
+      set leaf_buffer [add_buffer $partition_leaf_buffer $name $lx $ly $run]
+      $iterm connect [output_of $leaf_buffer]
     }
   }
 
