@@ -248,9 +248,6 @@ proc return_repeaters {k net tail} {
     [$buffer findITerm A] connect $net
     set net [new_net scan_return${k}_${count}_y]
     [$buffer findITerm Y] connect $net
-    # The setup repair at global route removed 7 of these on chains 1 and 2, and the repair
-    # stage put back one buffer every 100 um on M2 and M3, 105 ps at its input after routing
-    $buffer setDoNotTouch 1
     incr count
   }
   return $net

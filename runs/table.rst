@@ -249,3 +249,13 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - 0 router violations, drc and lvs pass
      - 3,461
      - Release run of 667b1cd
+   * - swap stage on the release run's repair-stage database (2b6debb), sign-off
+     - rss_top
+     - GDS, sign-off
+     - +6.6 (registers; lock-up latches 0.0)
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0 router violations (no wire changed), drc and lvs pass
+     - 9,333
+     - Flavour ECO on the routed top
