@@ -108,21 +108,34 @@ proc path_insts {path_end} {
   return $insts
 }
 
-proc capture_clock_buffer {path_end} {
+# The capture register's clock buffers, from the register up to the clock's root buffer
+proc capture_clock_buffers {path_end} {
   set endpoint [get_property $path_end endpoint]
   if {[get_property $endpoint is_port]} {
-    return ""
+    return {}
   }
   set register [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
   set clock_pin [$register findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    return ""
+    return {}
   }
   set driver [driver_of [$clock_pin getNet]]
   if {$driver eq ""} {
-    return ""
+    return {}
   }
-  return [$driver getInst]
+  set buffers [list [$driver getInst]]
+  while {[llength $buffers] < 8} {
+    set input [[lindex $buffers end] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set upstream [driver_of [$input getNet]]
+    if {$upstream eq "" || ![string match BUF* [[[$upstream getInst] getMaster] getName]]} {
+      break
+    }
+    lappend buffers [$upstream getInst]
+  }
+  return $buffers
 }
 
 # Paths below target, each as its instances and its capture register's clock buffer. Both are
@@ -137,7 +150,7 @@ proc failing_paths {side corner target} {
         && [string match D?Lx* [get_property [get_cells -of_objects $endpoint] ref_name]]} {
       continue
     }
-    lappend paths [list [path_insts $path_end] [capture_clock_buffer $path_end] \
+    lappend paths [list [path_insts $path_end] [capture_clock_buffers $path_end] \
       [get_property $path_end slack]]
   }
   return $paths
@@ -190,14 +203,16 @@ if {$mode eq "func"} {
 # Hold: a repair-flavour cell on a failing hold path goes back to the base flavour. Where the path
 # has none, the capture register's clock buffer goes to the repair flavour, so that the capture
 # clock arrives earlier. Each swap stays only if setup at SS and hold at FF keep their targets or
-# the worst slack that stood before it.
-proc hold_swap_keeps {inst flavour reason} {
+# the worst slack that stood before it. A clock buffer higher up the capture clock also moves
+# other registers' clocks, so it stays only if it raises the worst hold slack.
+proc hold_swap_keeps {inst flavour reason {must_gain 0}} {
   set setup_floor [expr {min($::setup_target_ps, [wns max SS])}]
   set hold_before [wns min FF]
   if {![swap $inst $flavour $reason]} {
     return 0
   }
-  if {[wns max SS] < $setup_floor || [wns min FF] < min($hold_before, $::hold_target_ps)} {
+  if {[wns max SS] < $setup_floor || [wns min FF] < min($hold_before, $::hold_target_ps)
+      || ($must_gain && [wns min FF] <= $hold_before)} {
     unswap $inst
     return 0
   }
@@ -219,9 +234,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       }
     }
     if {!$fixed} {
-      set buffer [lindex $path 1]
-      if {$buffer ne ""} {
-        incr fixed [hold_swap_keeps $buffer $repair_vt "hold capture clock, round $round"]
+      foreach buffer [lindex $path 1] {
+        if {[string match *_$base_vt [[$buffer getMaster] getName]]} {
+          incr fixed [hold_swap_keeps $buffer $repair_vt "hold capture clock, round $round" 1]
+        }
+        if {[wns min FF] >= $hold_target_ps} {
+          break
+        }
       }
     }
     incr kept $fixed
