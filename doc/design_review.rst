@@ -4,7 +4,10 @@ Design review
 The plan of the receive flow-steering and reorder unit was reviewed twice by working concrete
 cases through it, and each fault shown is kept below with its fix and the test or run that
 covers it (R1 to R15 from the first review, S1 to S6 from the second). A third review covered
-the top's clock plan, against the top's tree stage and its routed second pass (C1 to C12).
+the top's clock plan, against the top's tree stage and its routed second pass (C1 to C12). Its
+revision (one trunk per clock, balance delays at the trunk's end and a 20 ps macro lead), which
+the top clock study tried and which is not yet in the flow, was reviewed in the same way against
+its tree stage, clock stage and global route (C13 to C19).
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +360,112 @@ the top's clock plan, against the top's tree stage and its routed second pass (C
        stitched from east to west, so that it ends near the west edge. The lockups stay at each
        crossing between levels.
      - setup at SS in ``func`` at the tree stage, sign-off slack
+   * - C13
+     - Bank 0's two flow macros escape the balance. Their buffers tap ``clknet_3_2_0_clk_regs``,
+       which also drives ``drain_base[2]`` and ten leaf buffers, so the unit walk stops at
+       ``clkbuf_3_2_0_clk_regs`` and counts both macros among its 125 sinks (mean 480.2 ps, within
+       the tolerance). Only 12 of the 14 macros become units. At the tree stage the two are clocked
+       at 510.8 and 515.0 ps in mid arrival at SS, 43 to 47 ps after their target of 467.7 ps, and
+       the later one sets the stage's insertion of 557.6 ps. At global route they lie 10 ps after
+       the own mean instead of 20 ps before it. Before hold repair their write data take the five
+       worst misses of the block at FF (-54.1 to -55.2 ps, ``ctx_word[26]`` clocked at 276.0 ps
+       into a macro clocked at 372.1 ps), and their buffer inputs see 100.6 and 107.7 ps at SS.
+     - high
+     - A macro buffer is always a unit of its own, and it never taps a net that drives a flop
+       directly. ``drain_base[2]`` moves onto a leaf. The tree stage fails when its units report
+       lists fewer than 14 macros or when a macro ends more than 10 ps from its target.
+     - not covered yet (the units report of this plan lists 12 macros, and the stage passes)
+   * - C14
+     - The routed figures are projected with the release run's mean ratios (0.893 at the
+       partition pins, 0.91 at the own sinks), but the limits are set by the extreme sinks, and
+       those grew. On the release run the latest own sink (``ctx_data[22]`` below bank 2's context
+       gate) went from 581.0 ps at the tree stage to 615.1 ps flat, because its leaf net was
+       routed around a slot macro. The same 34.1 ps on this plan's latest sink at the tree stage
+       (557.6 ps) gives 591.7 ps against 590 ps. The skew projection of 83 ps scales the own
+       sinks' spread at global route (59 ps without ``drain_base[2]``) down to 54 ps, while
+       routing widened that spread from 59 to 101 ps on the second pass (C5). Half of that
+       widening at the early end (21 ps) takes the block to 104 ps.
+     - high
+     - The plan projects each limit from the growth of the extreme sinks on the release run, not
+       from mean ratios, and holds the tree stage to the result (about 555 ps at the latest sink).
+       Insertion and skew are claimed only from a routed run's flat clock check.
+     - flat clock check of a routed run of this plan (none yet)
+   * - C15
+     - The trunk and the feed now spend part of the partition's share of the insertion. The
+       plan's clock table gave the top 240 ps from the block pin to a partition pin, so that a
+       partition at its 350 ps limit still met 590 ps. The revised budget sets no limit on
+       those rows and plans 285 ps, and this plan reads 310.5 to 311.9 ps at the tree stage and
+       318.4 to 320.1 ps at global route (286 ps projected after routing). A partition that meets
+       its own 350 ps then reaches 636 ps, and the partition as signed off (283.6 ps in its own
+       report) reaches 595.5 ps at the tree stage. The block meets 590 ps only while the partition
+       stays under about 304 ps flat. No target of the partition holds that, so a partition change
+       that adds 45 ps to its tree fails the block while both levels pass their own checks.
+     - medium
+     - The Clock tree splits the 590 ps into a limit on the partition pins' late arrival and a cap
+       on the partition's insertion, each with its routing allowance, and the cap joins the
+       partition's targets. The top's tree stage fails when the pins' late arrival plus the
+       partition's reported latest sink exceeds 590 ps.
+     - not covered yet (the flat clock check finds it only once the top is routed)
+   * - C16
+     - The balance takes the partition's insertion from its own clock report (235.7 ps mean),
+       which is timed with the SDC's BUFx4 driving the clock pin. In the block a BUFx12 leaf drives
+       it with 22.4 ps of transition at SS (clock stage), and on the release run the latest
+       partition sink came 23.6 ps earlier flat than in the partition's report (260.0 against
+       283.6 ps). The balance therefore places the partitions' flops about 20 ps later than they
+       are. The 30 ps aim for drift was fitted to the release run's flat result and so covers this
+       offset as well as the feed's shrink in routing. The study of the clock plan proposes 5 ps
+       once routing no longer shrinks the feed, which would leave the own sinks about 15 ps after
+       the partitions' flops instead of level with them.
+     - medium
+     - The partition's clock figures for the balance come from its database timed with the feed's
+       leaf buffer driving its clock pins, so that the aim covers routing drift alone. The aim is
+       then set from a routed run.
+     - not covered yet
+   * - C17
+     - The 28 ``clk`` lockup latches (``scan_lockup0`` to ``scan_lockup6`` of each partition)
+       stand within 30 um of the leaf buffers ``clkbuf_leaf_66_clk_regs`` to
+       ``clkbuf_leaf_69_clk_regs``, so they get no run of their own (the four lockup leaves of the
+       stage are all on ``ring_clk``). They are DLLx1 latches, which open on the falling edge,
+       while the clock report and the balance read rising arrivals only. At the clock stage the
+       late falling edge reaches them 575.7 to 602.0 ps after the clock's falling edge at SS,
+       against 516.1 to 531.9 ps for the rising edge. The stage's skew report gives
+       ``scan_lockup0_u_port0`` 602.0 ps of latency, above 590 ps, while its clock report gives
+       557.6 ps of insertion.
+     - low
+     - The Clock tree states that a lockup latch counts at its closing (rising) edge, against which
+       the hold into it is checked, and that its opening edge is covered by the half cycle that
+       the latch adds. Every check that reads falling edges applies the same rule.
+     - not covered yet
+   * - C18
+     - The projected trunk share leaves about 125 um for whatever the detailed route adds. The
+       study counts about 2.3 um of pin access on M2 to M5 for each of 734 trunk nets (1,690 um)
+       and the guides' 0.4% (75 um), 9.3% of 18,875 um, so the share comes to 90.7%. One detour
+       like the release run's ``delaynet_30_clk`` (176.3 um off the layers) or
+       ``clkbuf_split_33_net`` (130.1 um) takes it under 90%, and the guides do not show such
+       detours, since they held 96.3% on the release run, which routed 88.3%. Many trunk nets are
+       only a buffer's width long, between chained delay buffers and their unit (88 unit delay
+       buffers on ``clk``, 15 on ``ring_clk`` and 12 on the port feed at the tree stage), and such a
+       net counts wholly as pin access.
+     - medium
+     - Unit delays use fewer nets above the last buffer level (a move to a later tap, or one slower
+       cell in place of a chain of BUFx4). The tree stage counts the trunk nets' pin access at
+       2.3 um each against the 10% allowance and fails above 8%.
+     - trunk-layer script on the routed top (not run on this plan)
+   * - C19
+     - The flow's timing sessions never apply the 45 ps clock limit. The SDC sets it with
+       ``set_max_transition -clock_path``, but at the clock stage every clock pin, sinks included,
+       is checked against the 90 ps data limit (``g_bank[3].u_bank.rd_data[16]`` at 52.4 ps is
+       reported as met against 90 ps). The clock stage's repair and its nine slew misses therefore
+       leave out the 24 sinks above 45 ps at SS (19 at FF) and the 101 above the 35 ps that the
+       Clock tree asks of the estimate. The worst are ``drain_base[2]`` of bank 0 (64.9 ps) and
+       bank 3's ``rd_data`` flops (48.8 to 52.4 ps). They wait for the repair stage after routing,
+       which moves far sinks onto buffers of their own after the balance. On the release run that
+       made ``drain_base[2]`` 46 ps earlier and the earliest flop of the block.
+     - medium
+     - After the tree is built the flow sets the clock limit on the clock network's pins by name,
+       and the tree and clock stages report and repair sinks against 35 ps in the estimate, so
+       that the balance is made on leaves that the repair stage will keep.
+     - not covered yet (the stage summary has no figure for clock transition at the sinks)
 
 Review of the split bank pipeline
 ---------------------------------
