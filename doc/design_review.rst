@@ -374,7 +374,10 @@ its tree stage, clock stage and global route (C13 to C19).
      - A macro buffer is always a unit of its own, and it never taps a net that drives a flop
        directly. ``drain_base[2]`` moves onto a leaf. The tree stage fails when its units report
        lists fewer than 14 macros or when a macro ends more than 10 ps from its target.
-     - not covered yet (the units report of this plan lists 12 macros, and the stage passes)
+     - tree stage (partly). Flops on branch nets move onto leaves, every macro buffer is a unit,
+       and the stage fails below 14 macro units or beyond 10 ps. On the stitched top it lists 14
+       macros, with bank 0's flow macros 7.5 and 9.3 ps after their target, and fails on bank 3's
+       slot macro at 12.2 ps early, so the clock stage has not run on it
    * - C14
      - The routed figures are projected with the release run's mean ratios (0.893 at the
        partition pins, 0.91 at the own sinks), but the limits are set by the extreme sinks, and
@@ -465,7 +468,10 @@ its tree stage, clock stage and global route (C13 to C19).
      - After the tree is built the flow sets the clock limit on the clock network's pins by name,
        and the tree and clock stages report and repair sinks against 35 ps in the estimate, so
        that the balance is made on leaves that the repair stage will keep.
-     - not covered yet (the stage summary has no figure for clock transition at the sinks)
+     - partly. The timer refuses the limit on pins or nets (STA-0100), so it is still not
+       applied. The tree and clock stages count the sinks above 45 ps instead (34 at the tree
+       stage of the revised plan, led by ring clock flops moved onto a wire buffer). The clock
+       stage's count has not run
 
 Review of the split bank pipeline
 ---------------------------------

@@ -720,8 +720,10 @@ as one trunk and three branches, all of them in the band or its channels:
   the lower layers counted against the trunk share.
 - The partitions' feed taps the end of the trunk. A run with repeaters leads to a buffer above
   the centre of the row, then equal runs lead east and west to a buffer above each pair of
-  partitions, and a leaf buffer stands beside each partition's clock pin. The two pair runs are
-  equally long, since the row is symmetric about its centre.
+  partitions. Each partition's leaf buffer stands beside its clock pin and has a run of its own
+  from the pair buffer, with as many repeaters as the pair's longer run. One net to both leaves
+  of a pair had its Steiner point inside a partition and left 149 ps of slew at a leaf input.
+  The two pair runs are equally long, since the row is symmetric about its centre.
 - The port registers' feed takes the two output gates of the ``qm0_`` and ``qm1_`` interfaces,
   and the leaf buffers of the other port registers, off the own tree. It taps the last net that
   both gates' branches share, and equal runs lead from a buffer midway between the gates to a
@@ -916,7 +918,14 @@ them to the rails and to the M6 straps along the strip. A rail then carries its 
 at most 2.7 um to a stub rather than 44 um to a channel. Each stub's stacked via leaves an M3
 shape below the minimum area of the technology LEF, so each gets a small M3 patch. OpenROAD's
 analysis of the routed cells of the second pass on this grid read 1.16% on VDD and 1.08% on VSS.
-Sign-off's ir check is the measure, and its figures for this grid are in the runs table.
+
+The stubs only join the rails to the strip's one M6 strap, and that strap was fed where a
+channel's core M5 strap reached down into the strip, 102.6 um apart under ``u_port2``, so sign-off
+read 1.63% on VDD there on the release run. Each M7 strap of a partition therefore continues down
+over the strip onto its M6 strap, 68 drops per net. Where a macro halo cut a core strap of one
+net and left its partner, the rails ran 5.4 um past their last feed and four clock buffers read
+1.58%, so a pair of core straps also runs half a pitch outside each side of every macro halo,
+stacked to M8. Sign-off's ir check read 0.74% on VDD and 0.89% on VSS on the sixth top pass.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

@@ -18,3 +18,22 @@ rss_port,setup_slack_ns,0.033718
 rss_port,synth_cells,18736
 rss_port,timed_endpoints,11482
 rss_port,wire_length_um,123119
+rss_top,bench_flows_in_order,64
+rss_top,bench_latency_max_cycles,16
+rss_top,bench_port_gbps_min,334.992
+rss_top,bench_uncontended_latency_max_cycles,15
+rss_top,bench_window_end_ns,17213
+rss_top,bench_window_start_ns,15213
+rss_top,cell_area_um2,9177.61
+rss_top,core_area_um2,79686.4
+rss_top,die_area_um2,82372.5
+rss_top,excepted_endpoints,340
+rss_top,exceptions,27
+rss_top,hold_slack_ns,0.002113
+rss_top,max_delays_ns,1.6
+rss_top,period_ns,1
+rss_top,power_mw,181.315
+rss_top,setup_slack_ns,0
+rss_top,synth_cells,38225
+rss_top,timed_endpoints,45840
+rss_top,wire_length_um,497330

@@ -259,3 +259,33 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - 0 router violations (no wire changed), drc and lvs pass
      - 9,333
      - Flavour ECO on the routed top
+   * - sixth top pass (flow of f97b2ff), global route after its repair
+     - rss_top
+     - global route
+     - -3.1 (estimate)
+     - -12
+     - +7.0 (FF, estimate)
+     - 0
+     -
+     -
+     - Sixth pass of the top
+   * - sixth top pass, detailed route, extracted before the repair stage
+     - rss_top
+     - detailed route
+     - -15.6
+     - -16
+     - -2.5 (FF)
+     - 0
+     - 0 router violations
+     -
+     - Sixth pass of the top
+   * - sixth top pass, after the repair and swap stages (flow of 9e8831a), sign-off PASS (recorded)
+     - rss_top
+     - GDS, sign-off
+     - +11.3 (registers; lock-up latches 0.0); flat -29.2
+     - 0
+     - +2.1 (FF); flat -1.1
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,178
+     - Sixth pass of the top

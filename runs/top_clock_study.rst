@@ -270,3 +270,115 @@ route. Still open:
   whose inputs see 100.6 and 107.7 ps at the clock stage.
 - The balance aim should drop from 30 ps to about 5 ps once a routed run confirms the drift.
 - ``u_port3`` to ``scan_out[6]`` misses setup by 118.5 ps at the clock stage (review C12).
+
+Macro units and clock transition (run E)
+----------------------------------------
+
+Run D still let two macros escape the balance (review C13). The tree builder had hung
+``drain_base[2]`` of bank 0 on ``clknet_3_2_0_clk_regs``, a net that also drives ten leaf
+buffers, and both of bank 0's flow-macro buffers tapped that net. The unit walk stops at the first
+buffer whose net reaches a flop, so ``clkbuf_3_2_0_clk_regs`` became one unit of 125 sinks with
+the two macros inside it, and the units report listed 12 of the 14 macros. The two were clocked
+43 to 47 ps after their target and set the stage's insertion of 557.6 ps.
+
+The top's branch of ``flow/tree.tcl`` now does the following:
+
+- After the tree is built, every flop on a net that also drives buffers moves onto the nearest
+  leaf below that net. On the stitched top that moved 13 flops: ``drain_base[2]`` onto
+  ``clkbuf_leaf_0_clk_regs``, and 12 ring clock flops (nine ``ring_out`` flops, ``ring_core_rst_n``,
+  ``u_ring_reset.stage`` and ``scan_lockup7_u_port2``) onto leaves of the ring tree.
+- A macro buffer never taps a net that drives a flop, and the unit walk takes every macro buffer
+  as a unit of its own, whatever drives it.
+- A macro that is still more than 10 ps from its target after the delay rounds tries each size
+  of the delay buffer in front of it and of its own buffer (never smaller than its own), because
+  one delay buffer can move a macro by more than the 20 ps window.
+- The stage fails when its units list holds fewer macros than the top has (14), or when a macro
+  ends more than 10 ps from its target.
+
+The clock transition limit never reaches the sinks in the flow's sessions (review C19). The SDC
+sets ``set_max_transition -clock_path 45 [all_clocks]``, but the slew check of a session loaded
+as the clock stage does gives every clock pin the 90 ps data limit::
+
+    Pin                                   Limit   Slew  Slack
+    clkbuf_macro_g_bank__0___u_bank_u_flow_high_u_macro/A   90.0  107.7  -17.7 (VIOLATED)
+
+Setting the limit on the pins or nets by name is refused by the timer (``[ERROR STA-0100]
+unsupported object type Pin``, and the same for ``Net``), so the limit was not applied. Instead
+the tree stage and the clock stage now count the clock sinks above 45 ps (the larger of the rise
+and fall transition over both corners, which is the SS figure). The clock stage writes them to
+``6_1_cts.sink_transition.rpt`` and both stages put the count in their summaries.
+
+Run E is ``make LEVEL=rss_top tree cts`` with these changes, from the same stitched top as run D.
+The tree stage failed on its own new check, so the clock stage and global route did not run::
+
+    tree: macro_units                  14 of 14 macros, worst 12.2 ps from the target
+    Error: tree: 14 macro units of 14, more than 10 ps from the target:
+      clkbuf_macro_g_bank__3___u_bank_u_slots_u_macro (455.5 ps against 467.7 ps)
+
+Every macro is now a unit, and bank 0's two flow macros land 7.5 and 9.3 ps after their target
+instead of 43 to 47 ps. Bank 3's slot macro ends where it ended in run D (455.5 ps), and the trim
+found no size that brought it nearer, which we do not understand yet. That miss was already in
+run D, where no check caught it.
+The figures below are from the tree stage's reports, placement estimates at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure at SS (tree stage)
+     - run D
+     - run E
+   * - macros that are units of their own
+     - 12 of 14
+     - 14 of 14
+   * - bank 0's flow macros, mean against a target of 467.7 ps
+     - 510.8 and 515.0 ps
+     - 475.2 and 477.0 ps
+   * - macros within 10 ps of the target
+     - 9 of 14 (bank 0's and bank 2's flow macros and bank 3's slot macro outside)
+     - 13 of 14 (bank 3's slot macro at -12.2 ps)
+   * - ``clk`` units after balancing
+     - 179 units, 455.5 to 504.7 ps, 84 moved, 88 delay buffers
+     - 190 units, 455.5 to 504.0 ps, 94 moved, 89 delay buffers
+   * - ``clk`` insertion, SS / FF
+     - 557.6 / 372.1 ps (bank 0's ``u_flow_high``)
+     - 552.5 / 355.6 ps (bank 1's ``ctx_data[48]``)
+   * - ``ring_clk`` units after balancing
+     - 13 units, 273.2 to 298.8 ps
+     - 12 units, 268.2 to 289.5 ps
+   * - ``ring_clk`` insertion, SS / FF
+     - 452.1 / 276.7 ps
+     - 452.2 / 293.4 ps
+   * - own sinks' mean against the partitions' (``clk``)
+     - 37.7 ps before
+     - 38.3 ps before
+   * - clock sinks above 45 ps
+     - 24 of 9,833, worst 64.9 ps at bank 0's ``drain_base[2]`` (the same 24 after the clock stage)
+     - 34 of 9,833, worst 230.7 ps at ``ring_out[20]``
+   * - hold endpoints before repair, setup after the clock stage
+     - 3,383, -118.5 / -478.6 ps
+     - not run
+
+The move of the ring clock's flops made things worse. The nearest leaf below their nets was a wire
+buffer from the tree builder's repair (``wire31725`` and ``wire31728``), and ``ring_out[20]`` now
+sees 230.7 ps of clock transition and sets the ring clock's insertion at FF (293.4 ps against
+276.7 ps). A flop should move only onto a leaf buffer of the tree (``clkbuf_leaf_*``), or the move
+should be limited to the core clock.
+
+To see the check fail on purpose as well, the tree stage was run a second time from a scratch copy
+of the flow in which each macro's target was forced 40 ps later. It ended with exit code 1 and
+named all 14 macros (``macro_units 14 of 14 macros, worst 52.2 ps from the target``), with the
+same unit means as run E.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The clock stage, global route, the hold and setup figures after the clock stage and the sink
+count after the clock stage were not run on this plan, because the tree stage failed. The clock
+limit of 45 ps is still not applied to the clock pins in any session. The partition was rebuilt by
+the same make run (``rss_port`` tree stage) and its ``6_0_tree.odb`` stayed identical to byte.
+Still open:
+
+- bank 3's slot macro 12.2 ps early, which the stage now refuses;
+- the ring clock flops' move onto wire buffers;
+- a working way to hold the clock pins to 45 ps in the timing sessions.

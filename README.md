@@ -9,19 +9,23 @@ flow-tracker banks, which deliver packets in sequence order per flow, stage earl
 for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four partitions of
 25,578 placed cells and a top of 64,086 after routing (release run), in a die of 405.888 x 202.944 um.
 
-![rss_top after routing, with fill (release run of 667b1cd)](runs/rss_top_fifth_pass.png)
+![rss_top after routing, with fill (sixth top pass, flow of 9e8831a)](runs/rss_top_sixth_pass.png)
 
-Release 1.0 is commit 667b1cd (`doc/release.rst`). A clean `make signoff` of that commit
-rebuilt both levels to GDS and views and ran the project's checks and the sign-off command at
-each level, in 4 h 53 min (`runs/release_run.rst`). The partition `rss_port` passes the whole
-sign-off run (SIGNOFF PASS, every group, `func` and `shift`, SS, TT and FF), with the release
-bars too. **The top `rss_top` is not signed off.** In the release run it routes without a
-violation and passes lvs, drc, equivalence, the RTL check, crossings, clocks (clock transition
-and port skew), power, the bench, coverage and mutants, but misses setup by 13.2 ps on 3
-endpoints and hold by 0.9 ps on one, the 90 ps slew limit on 21 clock buffer inputs, and IR
-drop on VDD (1.63% against 1.5%); the project's own checks miss the block's clock insertion and
-skew (615.1 / 121.2 ps flat at SS against 590 / 100) and the trunk share (88.3% against 90%).
-`signoff/pending` lists each miss. The RTL is frozen at 10fc27e.
+Release 1.0 is commit 667b1cd (`doc/release.rst`), whose clean `make signoff` took 4 h 53 min
+(`runs/release_run.rst`). The partition `rss_port` passes the whole sign-off run (SIGNOFF PASS,
+every group, `func` and `shift`, SS, TT and FF), with the release bars too.
+
+The top's sixth pass (`runs/top_sixth_pass.rst`) rebuilt the top from its power grid onward with
+the flow of 9e8831a, in a build that kept the earlier stages whose inputs had not changed. It
+routes without a violation, and sign-off's slack, electrical, ir, drc, lvs and clocks checks all
+pass on it: setup +11.3 ps on registers at SS, hold +2.1 ps at FF, no slew or capacitance miss,
+IR drop 0.74% on VDD and 0.89% on VSS. A whole run of the sign-off command on it, recorded in
+`runs/signoff.csv`, reads SIGNOFF PASS (29 checks). **The top is not done.** The
+project's own flat timing misses setup by 29.2 ps on one path into partition 2 and hold by
+1.1 ps at FF, where sign-off reads both through the partition's Liberty view with margin. The
+block's clock misses its insertion and skew (632.9 / 121.6 ps flat at SS against 590 / 100), and
+the trunk share is 89.2% against 90%. `signoff/pending` lists each miss. The RTL is frozen at
+10fc27e.
 
 ## Targets
 
@@ -31,22 +35,22 @@ rests on typical-only views with a 10% derate and is an estimate.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS with the long-life derates | setup +33.7 ps, hold +4.6 ps (sign-off, extracted) | sign-off of rss_port, release run of 667b1cd (as in every run since b5893f4) |
-| core clock, top | 1.0 GHz at SS | setup +6.6 ps at SS on registers (lock-up latches borrow, 0.0 ps), hold +1.3 ps at FF, `func` and `shift` (release run -13.2 / -0.9 ps) | sign-off slack check and flat timing after the swap stage, flow of this commit on the release run's routed top (`runs/top_swap_eco.rst`) |
+| core clock, top | 1.0 GHz at SS | sign-off: setup +11.3 ps at SS on registers (lock-up latches borrow, 0.0 ps), hold +2.1 ps at FF, `func` and `shift`; flat timing misses: setup -29.2 ps at SS on one path into partition 2, hold -1.1 ps at FF (release run -13.2 / -0.9 ps) | sign-off and flat timing, sixth top pass, flow of 9e8831a (`runs/top_sixth_pass.rst`) |
 | latency, last tuple beat to descriptor | at most 18 cycles | 16 cycles; 15 for each of 64 frames sent alone after the sustained traffic | bench `latency`, bench `workload` |
 | minimum frames on every port | at least 200 Gb/s | 335 Gb/s accepted by the slowest port, `tready` high at 200 Gb/s on every port, 64 of 64 flows in order, each checked by the run | bench `workload` |
 | partition size | about 22,000 cells | 18,736 synthesized | sign-off of rss_port |
 | top size | about 38,000 own cells (corrected from the first estimate of 17,000) | 38,225 synthesized (35,448 without buffers and ties) | sign-off of rss_top |
 | partition starting utilization | 52% | 52.0% | floorplan check |
 | outline | 2:1, partitions in a row on the south edge | 405.888 x 202.944 um (82,372 um2), partitions 88.56 x 88.56 um, band 108.2 um | floorplan check, die-area goals |
-| SLVT share | at most 25% per level | 0.4% partition, 0.7% top | level figures, release run of 667b1cd |
-| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 283.6 / 51.5 ps at SS; block `clk` 615.1 / 121.2 ps at SS and 397.3 / 94.3 ps at FF, `ring_clk` 576.8 / 147.4 ps at SS, flat (miss; third pass `clk` 649.7 / 131.4 ps) | clock check and flat timing, release run of 667b1cd |
+| SLVT share | at most 25% per level | 0.4% partition, 0.5% top | level figures, sixth top pass, flow of 9e8831a (`runs/top_sixth_pass.rst`) |
+| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 283.6 / 51.5 ps at SS; block `clk` 632.9 / 121.6 ps at SS and 394.2 / 83.9 ps at FF, `ring_clk` 608.1 / 160.3 ps at SS, flat (miss; release run `clk` 615.1 / 121.2 ps) | clock check and flat timing, sixth top pass, flow of 9e8831a (`runs/top_sixth_pass.rst`) |
 | port skew at the port registers | sign-off's bar (50 ps) | 25.6 ps at SS, 23.4 ps at FF, 0 of 287 port registers over | sign-off, release run of 667b1cd |
-| clock transition | 45 ps | partition passes; top 36.8 ps at TT, 0 of 9,801 sink pins over (third pass 208.2 ps on 111) | sign-off, release run of 667b1cd |
-| data transition | 90 ps | partition passes; top 21 pins over at SS, TT and FF, all clock buffer inputs, worst 149.3 ps at SS (miss; third pass 127 pins) | sign-off, release run of 667b1cd |
-| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 90.6%; top 88.3% of 16,549 um (miss; third pass 86.6%) | trunk check, release run of 667b1cd |
-| static IR drop | 1.5% per level | partition 0.45% VDD, 0.70% VSS; top 1.63% VDD (miss), 1.34% VSS (third pass 1.81% / 0.89%) | sign-off's ir check, release run of 667b1cd |
-| routing | no violation | partition 0; top 0 router violations, lvs and drc clean | route summary and sign-off, release run of 667b1cd |
-| sign-off | SIGNOFF PASS at both levels | rss_port PASS, also with the release bars; rss_top not signed off (slack, electrical, ir and record open) | sign-off and `--release` runs, release run of 667b1cd |
+| clock transition | 45 ps | partition passes; top passes sign-off's clocks check (release run 36.8 ps at TT) | sign-off, sixth top pass, flow of 9e8831a (`runs/top_sixth_pass.rst`) |
+| data transition | 90 ps | partition passes; top 0 pins over at SS, TT and FF (release run 21, all clock buffer inputs) | sign-off, sixth top pass, flow of 9e8831a (`runs/top_sixth_pass.rst`) |
+| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 90.6%; top 89.2% of 14,309 um (miss; release run 88.3%) | trunk check, sixth top pass, flow of 9e8831a (`runs/top_sixth_pass.rst`) |
+| static IR drop | 1.5% per level | partition 0.45% VDD, 0.70% VSS; top 0.74% VDD, 0.89% VSS (release run 1.63% / 1.34%) | sign-off's ir check, sixth top pass, flow of 9e8831a (`runs/top_sixth_pass.rst`) |
+| routing | no violation | partition 0; top 0 router violations, lvs and drc clean | route summary and sign-off, sixth top pass, flow of 9e8831a (`runs/top_sixth_pass.rst`) |
+| sign-off | SIGNOFF PASS at both levels | rss_port PASS, also with the release bars; rss_top PASS (29 checks, recorded), but the project's flat timing and clock checks still miss | sign-off, release run of 667b1cd (rss_port) and sixth top pass, flow of 9e8831a (`runs/top_sixth_pass.rst`) |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
@@ -67,24 +71,26 @@ partition from synthesis to a signed-off GDS. `make ci` passes on a clean clone.
 
 Open:
 
-- The top. The swap stage (`make swap`, `runs/top_swap_eco.rst`) closes setup and hold on the
-  release run's routed top by 110 flavour swaps with no wire changed. Sign-off's slack check now
-  passes; the top still reads SIGNOFF FAIL for ir, electrical and record, and its levels check
-  failed only because the partition's own run was still going (a levels-only run after it
-  passed). 21 clock
-  and scan-return buffer inputs break the 90 ps slew limit (causes and proposed fixes in
-  `runs/top_slew_study.rst`), IR drop on VDD reads 1.63% in the strip under partition 2, the
-  block's clock reads 615.1 ps of insertion and 121.2 ps of skew flat at SS (`ring_clk` 147.4 ps
-  of skew), and 88.3% of the top's clock trunk lies on M6-M7. No clean `make signoff` has run
-  with the swap stage.
-- The top's clock trunk still carries the tree builder's signal buffers ahead of its root
-  (review row C1), and the ring clock's own side has no budget of its own (review row C10).
-- Global route missed the project's 10 ps rule in the release run (setup -41.1 ps after its
-  repair, on `scan_out[6]`, which `func` times at 1 GHz against a 400 ps budget); the detailed
-  route went on because the release must end in a routed database.
-- The repair stage (`make eco`) routes the whole top again (87 minutes in the release run). A
+- The top's flat timing (sixth pass): setup -29.2 ps at SS from the top's `clearing` register
+  into partition 2's FIFO, and hold -1.1 ps at FF at the `ring_clk` lock-up latch ahead of
+  partition 3. Sign-off reads both through the partition's Liberty view and passes them. The
+  two have not been compared path by path. The partition's views without the derates (below)
+  and clock review row C16 are the likely causes.
+- The top's clock: 632.9 ps of insertion and 121.6 ps of skew flat at SS (`ring_clk` 608.1 /
+  160.3 ps), and 89.2% of the trunk on M6-M7. The own feed runs that cured the partition leaves'
+  slew added a repeater level. A revised clock plan (one trunk per clock, balance at the trunk's
+  end, a 20 ps macro lead) reached 557.6 ps at the tree stage and 573.1 ps at global route on a
+  copy of the flow (`runs/top_clock_study.rst`), and its review found two high faults (rows C13
+  and C14), so it is not in the flow yet.
+- The top's build of the sixth pass kept the stages whose inputs had not changed, so no
+  `make signoff` from a clean checkout has run on this flow.
+- The stitch stage's scan-return repeaters are removed by the setup repairs at the clock stage
+  and at global route (64, then 50, then 41). Marking them do-not-touch kept `global_connect`
+  from their supply pins, so it was taken out. The repair stage mends the paths after routing.
+- The repair stage (`make eco`) routes the whole top again (76 minutes in the sixth pass). A
   stage that reroutes only the changed nets stops with DRT-1231 on pins it never touched, at
-  both levels (`runs/eco_changed_nets.rst`), so it is not in the flow.
+  both levels (`runs/eco_changed_nets.rst`), so it is not in the flow. The swap stage mends the
+  last misses without touching a wire.
 - The partition's Liberty models come out of OpenSTA without the SDC's derates, so the top's
   sign-off reads the partition boundary optimistically by up to 71 ps. Flat timing covers those
   paths (`runs/handoff_views.rst`, integration notes).
