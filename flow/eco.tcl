@@ -280,8 +280,12 @@ proc violation_nets {drc_report} {
 }
 
 # The router stops after its 20th iteration. A pin without access (DRT-1231) or violations left
-# on kept wires take a second route, in which those nets lose their wires too. Should that fail
-# as well, every wire goes and the level is routed again from its guides.
+# on kept wires take another route, in which those nets lose their wires too, with every other
+# kept net on the instance of that pin. At the top, a route of the changed nets stopped twice on
+# DRT-1231, each time at a pin of a kept net on a scan register (SDFHx1 pins have an M2 shape
+# beside their access point), and at a different pin the second time: so the routes repeat,
+# up to four of them and 60 minutes in all. Should they fail, every wire goes and the level is
+# routed again from its guides.
 proc route_pass {log} {
   global report
   if {[catch {tee -file $log [list detailed_route -droute_end_iter 20 -output_drc $report.drc.rpt -verbose 1]} message]} {
@@ -290,46 +294,68 @@ proc route_pass {log} {
   return [list [router_violations $log] ""]
 }
 
-file delete -force $report.drc.rpt
-set start [clock seconds]
-lassign [route_pass $report.route.log] violations message
-lappend summary [format "%-36s %s" first_route_violations [expr {$violations < 0 ? "stopped" : $violations}]]
-if {$violations != 0} {
-  puts "eco: detailed route [expr {$violations < 0 ? "stopped: $message" : "left $violations violations"}]"
-  set second [violation_nets $report.drc.rpt]
+# Nets that lose their wires before the next route: those of the violations, and every net on the
+# instance of a pin without access
+proc nets_to_clear {log message} {
+  global report
+  set names [violation_nets $report.drc.rpt]
   foreach {all name pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
-      "$message\n[exec cat $report.route.log]"] {
+      "$message\n[exec cat $log]"] {
     set inst [find_named Inst $name]
-    if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
-      set net [[$inst findITerm $pin] getNet]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      error "eco: the pin without access $name/$pin is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
       if {$net ne "NULL" && [routable $net]} {
-        lappend second [$net getName]
+        lappend names [$net getName]
       }
     }
   }
-  set second [lsort -unique $second]
-  foreach name $second {
+  return [lsort -unique $names]
+}
+
+set eco_max_routes 4
+set eco_route_budget_s 3600
+file delete -force $report.drc.rpt
+set start [clock seconds]
+set route 1
+set log $report.route.log
+lassign [route_pass $log] violations message
+lappend summary [format "%-36s %s" route_1_violations [expr {$violations < 0 ? "stopped" : $violations}]]
+while {$violations != 0} {
+  puts "eco: detailed route $route [expr {$violations < 0 ? "stopped: $message" : "left $violations violations"}]"
+  if {$route >= $eco_max_routes || [clock seconds] - $start >= $eco_route_budget_s} {
+    break
+  }
+  set cleared [nets_to_clear $log $message]
+  if {![llength $cleared]} {
+    break
+  }
+  foreach name $cleared {
     set net [$block findNet $name]
     restore_rule $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  lappend summary [format "%-36s %d" second_route_nets_cleared [llength $second]]
-  lassign [route_pass $report.route2.log] violations message
-  lappend summary [format "%-36s %s" second_route_violations [expr {$violations < 0 ? "stopped" : $violations}]]
+  incr route
+  lappend summary [format "%-36s %d" route_${route}_nets_cleared [llength $cleared]]
+  set log $report.route$route.log
+  lassign [route_pass $log] violations message
+  lappend summary [format "%-36s %s" route_${route}_violations [expr {$violations < 0 ? "stopped" : $violations}]]
 }
 foreach name [dict keys $held_rules] {
   restore_rule $name
 }
 if {$violations != 0} {
-  puts "eco: second detailed route [expr {$violations < 0 ? "stopped: $message" : "left $violations violations"}], routing every net again"
+  puts "eco: $route routes of the changed nets did not finish clean, routing every net again"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  lassign [route_pass $report.route3.log] violations message
+  lassign [route_pass $report.route_all.log] violations message
   lappend summary [format "%-36s %s" full_route_violations [expr {$violations < 0 ? "stopped" : $violations}]]
   if {$violations < 0} {
     write_summary $summary
