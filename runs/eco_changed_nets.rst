@@ -532,3 +532,15 @@ cleared too, read 677 and 314 violations and stopped in its third on
 ``g_bank[3].u_bank.rd_data[10]/D``. Neither pin belonged to a changed net. The whole route that
 follows as the last resort was stopped for time. Each full-die iteration took 10 to 12 minutes
 at 8 threads and held about 30 GB.
+
+Both failing pins are on ``SDFHx1`` scan registers, whose SI and D pins have an M2 shape beside
+their access point (read from the routed database of the seventh pass). From 8537fb9 the stage
+repeats the route up to four times within 60 minutes, each time clearing the nets that the stop
+or the violations name together with every net on the instance of a pin without access, and
+only then routes the whole level again.
+
+In the clean build of 8537fb9 (``runs/top_eighth_pass.rst``) the stage repaired the top on its
+extraction with 534 hold buffers, one slew buffer and 152 resized cells, and routed 1,239
+changed nets while 287 rule nets kept their wires. The first route read 446, 13 and 11
+violations after its first three iterations and ended clean (0 violations) in 27.6 minutes, so
+no retry was needed and the retries are still untried on a route that stops.

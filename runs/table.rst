@@ -319,3 +319,33 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      -
      -
      - Seventh pass of the top
+   * - clean ``make signoff`` of 8537fb9, partition
+     - rss_port
+     - GDS, views, sign-off PASS
+     - +33.7; flat +33.7
+     - 0
+     - +4.6 (sign-off); flat +4.0
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 3,461
+     - Eighth pass: clean make signoff
+   * - clean ``make signoff`` of 8537fb9, top, global route after its repair
+     - rss_top
+     - global route
+     - -10.2 (estimate)
+     - -34
+     - +9.8 (FF, estimate)
+     - 0
+     -
+     -
+     - Eighth pass: clean make signoff
+   * - clean ``make signoff`` of 8537fb9, top, after the repair stage (534 hold buffers, changed nets routed clean)
+     - rss_top
+     - GDS, views, sign-off
+     - +12.2 (registers; lock-up latches 0.0); flat 0.0
+     - 0
+     - +7.9 (sign-off, TT; +9.9 at FF); flat +4.0
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 9,177
+     - Eighth pass: clean make signoff
