@@ -852,7 +852,7 @@ earlier tree. Projected with the release run's ratios, that is about 546 ps of i
 83 ps of skew after routing, 103 ps with that flop, which the plan must still remove. The
 30 ps aim of the balance also came from a route without resistance-aware layer assignment, and
 with it the own sinks kept their place against the partitions at global route, so the aim is
-now 5 ps. Routed and extracted with that aim in the clean build of 8537fb9, ``clk`` reads
+now 5 ps. Routed and extracted with that aim in the clean builds of 8537fb9 and 63d1946, ``clk`` reads
 578.9 ps of insertion and 73.7 ps of skew flat, worst of SS and FF, and ``ring_clk`` 469.1 and
 43.4 ps, so the block keeps 11.1 ps of its insertion limit and 26.3 ps of its skew limit (the
 seventh top pass read 582.1 and 78.3 ps).

@@ -544,3 +544,7 @@ extraction with 534 hold buffers, one slew buffer and 152 resized cells, and rou
 changed nets while 287 rule nets kept their wires. The first route read 446, 13 and 11
 violations after its first three iterations and ended clean (0 violations) in 27.6 minutes, so
 no retry was needed and the retries are still untried on a route that stops.
+
+The clean build of 63d1946 (``runs/clean_signoff_63d1946.rst``), with the same flow, repeated
+this: the same 535 added and 152 resized cells and 1,239 changed nets. The first route was
+clean in 23.9 minutes. No retry ran.

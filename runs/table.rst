@@ -349,3 +349,13 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - 0 router violations, drc and lvs pass
      - 9,177
      - Eighth pass: clean make signoff
+   * - clean ``make signoff`` of 63d1946, both levels (final DEF of each level the same as that of 8537fb9), exit 0
+     - rss_port, rss_top
+     - GDS, views, sign-off
+     - partition +33.7; top +12.2 (registers; lock-up latches 0.0); flat 0.0
+     - 0
+     - partition +4.6; top +7.9 (sign-off, TT; +9.9 at FF); flat +4.0
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 3,461 / 9,177
+     - Clean make signoff of 63d1946

@@ -195,6 +195,9 @@ passes. The ``make signoff`` command itself exited 2 on the stale rows, and no c
 ``make signoff`` has yet run on the commit that removed them, which changes no input of the
 flow (only ``signoff/pending`` and documents).
 
+A clean ``make signoff`` of that commit, 63d1946, later exited 0 with SIGNOFF PASS at both
+levels, on final DEFs byte for byte the same as this run's (``runs/clean_signoff_63d1946.rst``).
+
 The layout picture is ``rss_top_eighth_pass.png``, written by ``flow/picture.py`` from this
 run's final database.
 

@@ -7,21 +7,30 @@ queue in a 512-entry indirection table. The top (`rss_top`) sends each descripto
 flow-tracker banks, which deliver packets in sequence order per flow, stage early ones within a
 16-packet window and release them when the gap fills or on a timeout. It is implemented on ASAP7
 for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four partitions of
-25,578 placed cells and a top of 64,086 after routing (release run), in a die of 405.888 x 202.944 um.
+25,438 logic cells and a top of 61,671 after routing (taps, fill and ties aside; clean run of
+63d1946), in a die of 405.888 x 202.944 um.
 
-![rss_top after routing, with fill (clean make signoff of 8537fb9)](runs/rss_top_eighth_pass.png)
+![rss_top after routing, with fill (clean make signoff of 63d1946)](runs/rss_top_eighth_pass.png)
 
-Release 1.0 is commit 667b1cd (`doc/release.rst`). The present flow was built from a clean
-checkout of 8537fb9 by `make signoff` in 4 h 46 min (`runs/top_eighth_pass.rst`). The partition
-`rss_port` passes the whole sign-off run (SIGNOFF PASS, every group, `func` and `shift`, SS, TT
-and FF). At the top every check of the sign-off command and every one of the project's own
-checks passed on the design: setup +12.2 ps on registers at SS (lock-up latches borrow, 0.0 ps),
-hold +7.9 ps, flat timing 0.0 / +4.0 ps, `clk` 578.9 ps of insertion and 73.7 ps of skew flat,
-92.2% of the clock trunk on M6-M7. The run itself exited with an error, because
-`signoff/pending` still listed the top's slack and flat timing, which no longer missed.
-With both rows removed, the top's sign-off on the same databases read SIGNOFF PASS (30 checks)
-and `make pending-check` passed, so on that build both levels are signed off. A clean
-`make signoff` of the commit that removed the rows, which changes no flow input, has not run.
+Release 1.0 is commit 667b1cd (`doc/release.rst`). Both levels are signed off. A clean
+checkout of 63d1946 was built by `make signoff` in 4 h 18 min, from the RTL to GDS and views.
+The run exited 0 (`runs/clean_signoff_63d1946.rst`):
+
+- `rss_port` read SIGNOFF PASS (29 checks).
+- `rss_top` read SIGNOFF PASS (30 checks), with the die-area goals in.
+- Every one of the project's own checks passed, and `make pending-check` passed.
+
+At the top:
+
+- setup +12.2 ps on registers at SS (lock-up latches borrow, 0.0 ps);
+- hold +7.9 ps;
+- flat timing 0.0 / +4.0 ps;
+- `clk` 578.9 ps of insertion and 73.7 ps of skew, flat;
+- 92.2% of the clock trunk on M6-M7.
+
+The final DEF of each level is byte for byte that of the earlier clean run of 8537fb9
+(`runs/top_eighth_pass.rst`). That run passed every check of the design, but exited on two
+stale rows of `signoff/pending`. 63d1946 removed those rows and changes no input of the flow.
 The RTL is frozen at 10fc27e.
 
 ## Targets
@@ -31,23 +40,23 @@ rests on typical-only views with a 10% derate and is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS with the long-life derates | setup +33.7 ps, hold +4.6 ps (sign-off, extracted); flat +33.7 / +4.0 ps | sign-off and flat timing of rss_port, clean `make signoff` of 8537fb9 (`runs/top_eighth_pass.rst`) |
-| core clock, top | 1.0 GHz at SS | sign-off: setup +12.2 ps at SS on registers (lock-up latches borrow, 0.0 ps), hold +7.9 ps (TT; +9.9 ps at FF); flat timing setup 0.0 ps, hold +4.0 ps at FF (seventh pass: sign-off hold -4.9 ps, flat -33.2 / -11.7 ps) | sign-off and flat timing, clean `make signoff` of 8537fb9 (`runs/top_eighth_pass.rst`) |
+| core clock, partition | 1.0 GHz at SS with the long-life derates | setup +33.7 ps, hold +4.6 ps (sign-off, extracted); flat +33.7 / +4.0 ps | sign-off and flat timing of rss_port, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| core clock, top | 1.0 GHz at SS | sign-off: setup +12.2 ps at SS on registers (lock-up latches borrow, 0.0 ps), hold +7.9 ps (TT; +9.9 ps at FF); flat timing setup 0.0 ps, hold +4.0 ps at FF (seventh pass: sign-off hold -4.9 ps, flat -33.2 / -11.7 ps) | sign-off and flat timing, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
 | latency, last tuple beat to descriptor | at most 18 cycles | 16 cycles; 15 for each of 64 frames sent alone after the sustained traffic | bench `latency`, bench `workload` |
 | minimum frames on every port | at least 200 Gb/s | 335 Gb/s accepted by the slowest port, `tready` high at 200 Gb/s on every port, 64 of 64 flows in order, each checked by the run | bench `workload` |
 | partition size | about 22,000 cells | 18,736 synthesized | sign-off of rss_port |
 | top size | about 38,000 own cells (corrected from the first estimate of 17,000) | 38,225 synthesized (35,448 without buffers and ties) | sign-off of rss_top |
 | partition starting utilization | 52% | 52.0% | floorplan check |
 | outline | 2:1, partitions in a row on the south edge | 405.888 x 202.944 um (82,372 um2), partitions 88.56 x 88.56 um, band 108.2 um | floorplan check, die-area goals |
-| SLVT share | at most 25% per level | 0.4% partition, 0.4% top | level figures, clean `make signoff` of 8537fb9 (`runs/top_eighth_pass.rst`) |
-| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 283.6 / 51.5 ps at SS; block `clk` 578.9 / 73.7 ps and `ring_clk` 469.1 / 43.4 ps, worst of SS and FF, flat | clock check and flat timing, clean `make signoff` of 8537fb9 (`runs/top_eighth_pass.rst`) |
-| port skew at the port registers | sign-off's bar (50 ps) | 17.2 ps at SS, 16.6 ps at FF, 0 of 287 port registers over | sign-off, clean `make signoff` of 8537fb9 (`runs/top_eighth_pass.rst`) |
-| clock transition | 45 ps | partition passes; top 29.9 ps at TT, 0 of 9,801 pins over | sign-off, clean `make signoff` of 8537fb9 (`runs/top_eighth_pass.rst`) |
-| data transition | 90 ps | partition passes; top 0 pins over at SS, TT and FF | sign-off, clean `make signoff` of 8537fb9 (`runs/top_eighth_pass.rst`) |
-| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 90.6%; top 92.2% of 20,212 um | trunk check, clean `make signoff` of 8537fb9 (`runs/top_eighth_pass.rst`) |
-| static IR drop | 1.5% per level | partition 0.45% VDD, 0.70% VSS; top 0.74% VDD, 0.89% VSS | sign-off's ir check, clean `make signoff` of 8537fb9 (`runs/top_eighth_pass.rst`) |
-| routing | no violation | partition 0; top 0 router violations after the detailed route and after the repair stage's route, lvs and drc clean | route summaries and sign-off, clean `make signoff` of 8537fb9 (`runs/top_eighth_pass.rst`) |
-| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (29 checks); rss_top SIGNOFF PASS (30 checks) on the same databases once the stale `rss_top:slack` row was removed, which alone failed the first run; every own check passes | sign-off, clean `make signoff` of 8537fb9 and the top's second sign-off run (`runs/top_eighth_pass.rst`) |
+| SLVT share | at most 25% per level | 0.4% partition, 0.4% top | level figures, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 283.6 / 51.5 ps at SS; block `clk` 578.9 / 73.7 ps and `ring_clk` 469.1 / 43.4 ps, worst of SS and FF, flat | clock check and flat timing, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| port skew at the port registers | sign-off's bar (50 ps) | 17.2 ps at SS, 16.6 ps at FF, 0 of 287 port registers over | sign-off, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| clock transition | 45 ps | partition passes; top 29.9 ps at TT, 0 of 9,801 pins over | sign-off, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| data transition | 90 ps | partition passes; top 0 pins over at SS, TT and FF | sign-off, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 90.6%; top 92.2% of 20,212 um | trunk check, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| static IR drop | 1.5% per level | partition 0.45% VDD, 0.70% VSS; top 0.74% VDD, 0.89% VSS | sign-off's ir check, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| routing | no violation | partition 0; top 0 router violations after the detailed route and after the repair stage's route, lvs and drc clean | route summaries and sign-off, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (29 checks); rss_top SIGNOFF PASS (30 checks); every own check passes; `make signoff` exits 0 | sign-off, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
@@ -64,34 +73,35 @@ run that checks its own throughput, order and latency figures), coverage (100% o
 99.5% of branches in the partition, 99.6% and 98.8% at the top on the present bench), mutants
 (28 of 30 and 17 of 20 control mutants in the partition, 27 of 30 and 18 of 20 at the top, each
 survivor read in `runs/verification.rst`), the constraints of both levels and modes, and both
-levels from synthesis to a signed-off GDS on the clean build of 8537fb9. `make ci` passes on a clean clone.
+levels from synthesis to a signed-off GDS: a clean `make signoff` of 63d1946 exits 0 with SIGNOFF PASS
+at both levels. `make ci` passes on a clean clone.
 
 Open:
 
-- A clean `make signoff` that exits 0 in one go. The clean run of 8537fb9 exited 2 on the two
-  stale pending rows alone, and the verdicts above come from a second sign-off run of the top
-  and `make pending-check` on the same build.
-- Global route of the clean run read setup -10.2 ps, 0.2 ps outside the project's rule of
-  10 ps for starting a detailed route, on `scan_out[6]` and two bank paths as far as a scratch
-  reading of an identical earlier build shows. The detailed route went on and recovered it
-  (+12.2 ps on registers after routing); the global route stage itself was not changed.
-- The top's tree stage takes 45 minutes, most of it in the macro trim, which times the whole
+- Global route of the clean runs read setup -10.2 ps, 0.2 ps outside the project's rule of
+  10 ps for starting a detailed route. A scratch session routed the global-routed database of
+  63d1946 afresh and put the worst paths at `scan_out[6]` (-3.5 ps) and two bank paths (-1.4 ps).
+  The detailed route went on and recovered it (+12.2 ps on registers after routing). The global
+  route stage itself was not changed.
+- The top's tree stage takes 40 to 45 minutes, most of it in the macro trim, which times the whole
   top once for each pair of buffer sizes it tries.
 - The stitch stage's scan-return repeaters are removed by the setup repairs at the clock stage
   and at global route. Marking them do-not-touch kept `global_connect` from their supply pins,
   so it was taken out. The repair stage mends the paths after routing.
 - The repair stage (`make eco`) routes only the nets it changes. The router read a routed level
   back with spacing violations at the tapered ends of the clock tree's rule nets, so those nets
-  route without their rule and get it back. In the clean run it routed 1,239 changed nets of
-  the top clean at the first attempt in 27.6 minutes (`runs/eco_changed_nets.rst`). In the
+  route without their rule and get it back. In the clean runs of 8537fb9 and 63d1946 it routed 1,239
+  changed nets of the top clean at the first attempt, in 27.6 and 23.9 minutes
+  (`runs/eco_changed_nets.rst`, `runs/clean_signoff_63d1946.rst`). In the
   seventh pass both of its routes at the top had stopped on DRT-1231 at pins of nets that kept
   their wires. From 8537fb9 it repeats the route up to four times, clearing each such net with
   every net on that pin's instance, before it routes the whole level again. Those retries have
   not yet been exercised on a route that stops, and the cause of the stops is not settled.
 - Review items M1 and M2: the outcome is the specified one and the bench checks it, but a
   two-way table cannot tell a replaced flow from a new one.
-- In the RTL check, 24 of 33,250 compare points (bits 64 and 65 of the banks' ca_data, cb_data
-  and ctx_data) rest on 20,000 random cycles and not on a proof.
+- In sign-off's `rtl` check, 24 of 33,250 compare points (bits 64 and 65 of the banks' ca_data, cb_data
+  and ctx_data) rest on 20,000 random cycles and not on a proof; the check passes with a note
+  that says so.
 
 `signoff/pending` lists every known miss with its figure, and `make pending-check` holds the
 own checks' verdicts to it.
