@@ -79,15 +79,15 @@ set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells u_ring_reset.st
 # clk and ring_clk stay asynchronous while shifting, so hold means nothing between them. Each
 # crossing keeps its bound of functional mode, one functional core period.
 
-# The request enters a two-stage synchronizer in the core.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_ring_node.u_request_sync.stage]
+# The request and its phase enter two-stage synchronizers in the core.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells {u_ring_node.u_request_sync.stage u_ring_node.u_phase_sync.stage}]
 # No hold check between the asynchronous clocks
-set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_ring_node.u_request_sync.stage]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_cells {u_ring_node.u_request_sync.stage u_ring_node.u_phase_sync.stage}]
 
-# The acknowledge and the busy flag enter two-stage synchronizers on the ring side.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ring_node.u_ack_sync.stage u_ring_node.u_busy_sync.stage}]
+# The acknowledge, its phase and the busy flag enter two-stage synchronizers on the ring side.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_ring_node.u_ack_sync.stage u_ring_node.u_ack_phase_sync.stage u_ring_node.u_busy_sync.stage}]
 # No hold check between the asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ring_node.u_ack_sync.stage u_ring_node.u_busy_sync.stage}]
+set_false_path -hold -from [get_clocks clk] -to [get_cells {u_ring_node.u_ack_sync.stage u_ring_node.u_ack_phase_sync.stage u_ring_node.u_busy_sync.stage}]
 
 # The held word settles a ring cycle before the request rises, and the core takes it only
 # after the request has passed its synchronizer.

@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=random"
+      "+test=random",
+      "+test=skewed_spray"
     ]
   },
   "spec": "doc/specification.rst",

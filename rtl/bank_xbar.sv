@@ -1,9 +1,10 @@
 // Landing registers and bank crossbar
 //
-// Each partition's descriptor lands in a two-entry skid buffer, so desc_ready can come straight
-// from a flop. The main entry asks the bank that hash[1:0] names, and every bank has a
-// round-robin arbiter of the four ports that grants after the port it granted last, in a cycle
-// where the bank can take a descriptor.
+// Each partition's descriptor lands in one slot per bank, so a descriptor whose bank is busy
+// never holds back one for another bank. A descriptor whose slot is still full waits in a skid
+// entry, and desc_ready comes straight from the flop that says the skid entry is empty. Every
+// bank has a round-robin arbiter of the four ports' slots that grants after the port it granted
+// last, in a cycle where the bank can take a descriptor.
 
 module bank_xbar (
   input  logic              clk,
@@ -20,59 +21,85 @@ module bank_xbar (
   output logic [3:0][121:0] bank_data
 );
 
-  logic [3:0]         main_valid;
-  logic [3:0][121:0]  main_data;
-  logic [3:0]         skid_valid;
-  logic [3:0]         transfer;
-  logic [3:0]         pop;
-  logic [3:0][3:0]    request;
-  logic [3:0][3:0]    grant;
+  logic [3:0]              skid_valid;
+  logic [3:0]              transfer;
+  logic [3:0][3:0]         slot_valid;
+  logic [3:0][3:0][121:0]  slot_data;
+  logic [3:0][3:0]         request;
+  logic [3:0][3:0]         grant;
 
   assign port_ready = ~skid_valid & {4{~clearing}};
   assign transfer   = port_valid & port_ready;
 
   // Landing
   for (genvar p = 0; p < 4; p++) begin : g_landing
-    logic         main_load;
-    logic         skid_load;
-    logic         main_clock;
-    logic         skid_clock;
-    logic [121:0] main_stored;
     logic [121:0] skid_stored;
+    logic [1:0]   skid_bank;
+    logic [1:0]   arriving_bank;
+    logic [3:0]   slot_free;
+    logic [3:0]   slot_load;
+    logic [3:0]   slot_enable;
+    logic         skid_load;
+    logic         skid_move;
+    logic         skid_clock;
+    logic [121:0] slot_input;
 
-    assign main_load = (pop[p] | ~main_valid[p]) & (skid_valid[p] | transfer[p]);
-    assign skid_load = transfer[p] & main_valid[p] & ~pop[p];
+    assign skid_bank     = skid_stored[65:64];
+    assign arriving_bank = port_data[p][65:64];
+    assign slot_input    = skid_valid[p] ? skid_stored : port_data[p];
+
+    // A slot takes the skid entry or the arriving descriptor when it is empty or granted now.
+    // A transfer needs an empty skid entry, so the two sources never meet. An arriving
+    // descriptor is written into every free slot and marked valid only in its bank's, which
+    // keeps the partition's data bits off the clock-gate enables.
+    for (genvar b = 0; b < 4; b++) begin : g_slot
+      logic slot_clock;
+
+      assign slot_free[b]   = ~slot_valid[p][b] | grant[b][p];
+      assign slot_load[b]   = slot_free[b] & ((skid_valid[p] & (skid_bank == 2'(b))) |
+                                              (transfer[p] & (arriving_bank == 2'(b))));
+      assign slot_enable[b] = slot_free[b] & ((skid_valid[p] & (skid_bank == 2'(b))) | transfer[p]);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          slot_valid[p][b] <= 1'b0;
+        end else if (slot_load[b]) begin
+          slot_valid[p][b] <= 1'b1;
+        end else if (grant[b][p]) begin
+          slot_valid[p][b] <= 1'b0;
+        end
+      end
+
+      clock_gate u_slot_gate (
+        .clk     (clk),
+        .enable  (slot_enable[b]),
+        .scan_en (scan_en),
+        .gclk    (slot_clock)
+      );
+
+      always_ff @(posedge slot_clock) begin
+        slot_data[p][b] <= slot_input;
+      end
+
+      assign request[b][p] = slot_valid[p][b];
+    end
+
+    assign skid_move = skid_valid[p] & slot_free[skid_bank];
+    assign skid_load = transfer[p] & ~slot_free[arriving_bank];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        main_valid[p] <= 1'b0;
         skid_valid[p] <= 1'b0;
-      end else begin
-        if (pop[p] || !main_valid[p]) begin
-          main_valid[p] <= skid_valid[p] | transfer[p];
-        end
-        if (skid_load) begin
-          skid_valid[p] <= 1'b1;
-        end else if (pop[p]) begin
-          skid_valid[p] <= 1'b0;
-        end
+      end else if (skid_load) begin
+        skid_valid[p] <= 1'b1;
+      end else if (skid_move) begin
+        skid_valid[p] <= 1'b0;
       end
-    end
-
-    clock_gate u_main_gate (
-      .clk     (clk),
-      .enable  (main_load),
-      .scan_en (scan_en),
-      .gclk    (main_clock)
-    );
-
-    always_ff @(posedge main_clock) begin
-      main_stored <= skid_valid[p] ? skid_stored : port_data[p];
     end
 
     clock_gate u_skid_gate (
       .clk     (clk),
-      .enable  (skid_load),
+      .enable  (transfer[p]),
       .scan_en (scan_en),
       .gclk    (skid_clock)
     );
@@ -80,21 +107,16 @@ module bank_xbar (
     always_ff @(posedge skid_clock) begin
       skid_stored <= port_data[p];
     end
-
-    assign main_data[p] = main_stored;
-
-    for (genvar b = 0; b < 4; b++) begin : g_request
-      assign request[b][p] = main_valid[p] & (main_data[p][65:64] == 2'(b));
-    end
   end
 
   // Bank arbiters
   for (genvar b = 0; b < 4; b++) begin : g_arbiter
-    logic [1:0] last_port;
-    logic [7:0] doubled;
-    logic [1:0] offset;
-    logic       any;
-    logic [1:0] chosen;
+    logic [1:0]        last_port;
+    logic [7:0]        doubled;
+    logic [1:0]        offset;
+    logic              any;
+    logic [1:0]        chosen;
+    logic [3:0][121:0] offered;
 
     assign doubled = {request[b], request[b]} >> (last_port + 2'd1);
     assign any     = |request[b];
@@ -127,17 +149,15 @@ module bank_xbar (
 
     assign bank_valid[b] = |grant[b];
 
+    for (genvar p = 0; p < 4; p++) begin : g_offered
+      assign offered[p] = slot_data[p][b];
+    end
+
     always_comb begin
       bank_data[b] = '0;
       for (int p = 0; p < 4; p++) begin
-        bank_data[b] = bank_data[b] | ({122{grant[b][p]}} & main_data[p]);
+        bank_data[b] = bank_data[b] | ({122{grant[b][p]}} & offered[p]);
       end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      pop[p] = grant[0][p] | grant[1][p] | grant[2][p] | grant[3][p];
     end
   end
 

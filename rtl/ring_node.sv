@@ -2,8 +2,10 @@
 // Every ring_clk edge registers the word from the previous node. A word for this node is taken into
 // a holding register and replaced by zeros, and a four-phase request and acknowledge carries it to
 // the core domain, where the register block completes it. The word then goes on with the read data
-// or the data as written. After a ring reset the node keeps ring_ready_out low until any core
-// access started before the reset has finished, and no stale acknowledge can meet a new word.
+// or the data as written. Each new word flips a phase bit that travels with the request, and the
+// acknowledge returns the phase of the access that it ends, so an acknowledge left over from a core
+// reset cannot answer a later word. After a ring reset the node keeps ring_ready_out low until any
+// core access started before the reset has finished.
 
 module ring_node (
   input  logic        ring_clk,
@@ -28,12 +30,14 @@ module ring_node (
 
   logic        holding;
   logic        request;
+  logic        request_phase;
   logic        stale;
   logic [1:0]  settle;
   logic        held_write;
   logic [10:0] held_address;
   logic [31:0] held_data;
   logic        ack_seen;
+  logic        ack_phase_seen;
   logic        busy_seen;
   logic        addressed;
   logic        capture;
@@ -41,8 +45,10 @@ module ring_node (
   logic        hold_clock;
 
   logic        request_seen;
+  logic        phase_seen;
   logic        pending;
   logic        ack;
+  logic        ack_phase;
   logic        start;
   logic        respond;
   logic [31:0] response;
@@ -53,13 +59,20 @@ module ring_node (
 
   assign addressed = ring_in[47] & (ring_in[45:43] == node_id);
   assign capture   = addressed & ~holding & ~stale;
-  assign returning = holding & request & ack_seen;
+  assign returning = holding & request & ack_seen & (ack_phase_seen == request_phase);
 
   sync_bit u_ack_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
     .data_in  (ack),
     .data_out (ack_seen)
+  );
+
+  sync_bit u_ack_phase_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (ack_phase),
+    .data_out (ack_phase_seen)
   );
 
   sync_bit u_busy_sync (
@@ -83,11 +96,13 @@ module ring_node (
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      holding <= 1'b0;
-      request <= 1'b0;
+      holding       <= 1'b0;
+      request       <= 1'b0;
+      request_phase <= 1'b0;
     end else begin
       if (capture) begin
-        holding <= 1'b1;
+        holding       <= 1'b1;
+        request_phase <= ~request_phase;
       end else if (returning) begin
         holding <= 1'b0;
       end
@@ -150,23 +165,37 @@ module ring_node (
     .data_out (request_seen)
   );
 
+  // The phase flips at capture, a ring cycle before the request rises, so it is settled whenever
+  // request_seen reads 1.
+  sync_bit u_phase_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (request_phase),
+    .data_out (phase_seen)
+  );
+
+  // A core reset can clear ack after the ring side has taken it while the request is still high.
+  // The access then runs again after the clear, and its acknowledge carries the old phase, which
+  // the ring side ignores and the core side drops as soon as the next word's phase arrives.
   assign start   = request_seen & ~pending & ~ack;
   assign respond = pending & core_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= 1'b0;
-      ack     <= 1'b0;
+      pending   <= 1'b0;
+      ack       <= 1'b0;
+      ack_phase <= 1'b0;
     end else begin
       if (start) begin
-        pending <= 1'b1;
+        pending   <= 1'b1;
+        ack_phase <= phase_seen;
       end else if (respond) begin
         pending <= 1'b0;
       end
 
       if (respond) begin
         ack <= 1'b1;
-      end else if (!request_seen) begin
+      end else if (!request_seen || ack_phase != phase_seen) begin
         ack <= 1'b0;
       end
     end

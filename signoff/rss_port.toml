@@ -54,8 +54,8 @@ reason = "the ordering status, gap, staged and timeout bits are filled by the ba
 # and Resets; Specification, Clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_request", "u_ring_node.ack", "u_ring_node.request"]
-reason = "the four-phase ring handshake: the core side's pending and acknowledge into ring_clk, the ring side's request into clk, each through a two-stage synchronizer"
+from = ["core_request", "u_ring_node.ack", "u_ring_node.ack_phase", "u_ring_node.request", "u_ring_node.request_phase"]
+reason = "the four-phase ring handshake: the core side's pending, acknowledge and acknowledge phase into ring_clk, the ring side's request and request phase into clk, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"

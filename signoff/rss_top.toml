@@ -64,8 +64,8 @@ reason = "lockup latches (DLLx1) where a scan chain crosses from one level to th
 # (Interface, Configuration ring and Resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_request", "u_ring.ack", "u_ring.request"]
-reason = "the four-phase ring handshake: the core side's pending and acknowledge into ring_clk, the ring side's request into clk, each through a two-stage synchronizer"
+from = ["core_request", "u_ring.ack", "u_ring.ack_phase", "u_ring.request", "u_ring.request_phase"]
+reason = "the four-phase ring handshake: the core side's pending, acknowledge and acknowledge phase into ring_clk, the ring side's request and request phase into clk, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "other"

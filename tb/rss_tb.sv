@@ -1211,6 +1211,7 @@ module rss_tb;
       coupling_base = (order_queue.size() > 0) ? order_queue[0].order : next_order;
       if (spray_on)
         while (shortest_port_queue() < spray_depth) spray_generate();
+      if (skew_on || skew_round > 0) skew_step();
       case_step();
       for (int p = 0; p < 4; p++) drive_port(p, accepted[p]);
       for (int k = 0; k < 2; k++)
@@ -2741,13 +2742,107 @@ module rss_tb;
       return pk;
     endfunction
 
+    // One ring access answered by the node's core side, a core reset of low cycles starting start
+    // cycles after the access was sent, and the host's next word sent as soon as the answer is back.
+    // A second word sent after the reset acted must wait out the clear and land in the fresh
+    // register. One sent earlier may also have completed before the reset.
+    int answer_trials = 0;
+    int answer_decisive = 0;
+
+    task automatic reset_after_answer(int node, int start, int low, bit second_write);
+      bit [31:0] first_value;
+      int first_address;
+      int second_address;
+      bit [31:0] second_data;
+      bit [31:0] first_cleared;
+      bit [31:0] before_value;
+      bit [31:0] cleared_value;
+      bit [31:0] value;
+      bit [31:0] second_value;
+      longint sent_cycle;
+      longint second_cycle;
+      bit after_reset;
+      string what;
+
+      // Register values before the access
+      if (node == TOP_NODE) begin
+        first_address = REG_TIMEOUT;
+        first_value = TIMEOUT_MIN + 1000 + start;
+        first_cleared = TIMEOUT_RESET;
+        ring_write(TOP_NODE, first_address, first_value);
+        second_address = second_write ? REG_TIMEOUT : REG_IN_ORDER;
+        second_data = second_write ? TIMEOUT_MIN + 2000 + 16 * start + low : 32'h0;
+        cleared_value = second_write ? TIMEOUT_RESET : 32'h0;
+      end else begin
+        first_address = REG_KEY;
+        first_value = 32'haaaa_0000;
+        first_cleared = 32'h0;
+        ring_write(node, first_address, first_value);
+        second_address = second_write ? REG_KEY + 1 : REG_TABLE;
+        second_data = second_write ? 32'h1234_5678 : 32'h0;
+        cleared_value = 32'h0;
+      end
+
+      // The table is kept through a core reset, so a read of it tells its own value from the key's
+      if (second_write) begin
+        before_value = cleared_value;
+      end else begin
+        if (node != TOP_NODE) begin
+          if (table_word[node][0] == 0 || table_word[node][0] == first_value) begin
+            table_word[node][0] = 32'h5a5a_0001;
+            ring_write(node, REG_TABLE, table_word[node][0]);
+          end
+          cleared_value = table_word[node][0];
+        end
+        ring_read(node, second_address, before_value);
+      end
+      what = $sformatf("node %0d, reset of %0d cycles %0d cycles after a read, then a %0s", node, low, start,
+                       second_write ? "write" : "read");
+
+      // The read, the reset, and the next word at once after the read's answer
+      ring_send(1'b0, node, first_address, 32'h0, 1'b0);
+      sent_cycle = cycle;
+      fork
+        begin
+          while (cycle < sent_cycle + start) @(posedge clk);
+          core_reset_assert();
+          core_reset_release(low);
+        end
+        begin
+          ring_wait(value, 3000);
+          if (value != first_value && value != first_cleared)
+            fail($sformatf("%0s: the read came back with %08h, neither %08h nor the reset value %08h", what,
+                           value, first_value, first_cleared));
+          ring_send(second_write, node, second_address, second_data, 1'b0);
+          second_cycle = cycle;
+          ring_wait(second_value, 3000);
+        end
+      join
+      discard_in_flight();
+      answer_trials++;
+      after_reset = (second_cycle >= core_fall_edge + 4);
+      if (after_reset) answer_decisive++;
+
+      // The read-back once the clear has finished
+      while (cycle < core_rise_edge + 145) @(posedge clk);
+      if (second_write) begin
+        ring_read(node, second_address, value);
+        if (value != second_data && !(value == cleared_value && !after_reset))
+          fail($sformatf("%0s: register %03h reads %08h after the clear, written %08h (sent %0d cycles after the reset fell)",
+                         what, second_address, value, second_data, second_cycle - core_fall_edge));
+      end else if (second_value != cleared_value && !(second_value == before_value && !after_reset)) begin
+        fail($sformatf("%0s: register %03h read as %08h across the reset, its own values are %08h and %08h (sent %0d cycles after the reset fell)",
+                       what, second_address, second_value, before_value, cleared_value, second_cycle - core_fall_edge));
+      end
+    endtask
+
     task automatic test_core_reset();
       rx_packet pk;
       rx_packet held;
       bit [31:0] value;
       int zero_flow;
       longint start;
-      watchdog_cycles = 120000;
+      watchdog_cycles = 250000;
       tready_always = 1'b1;
       check_staged = 1'b0;
       rss_key = '0;
@@ -2899,6 +2994,18 @@ module rss_tb;
         if (held.t_out < 0) fail($sformatf("frame held across one-cycle reset %0d gave no descriptor", i));
       end
 
+      // Ring accesses meeting a core reset just after the node's core side answered, at port 0's
+      // node and the top node, with a write or a read as the word sent after the answer
+      for (int node = 0; node <= TOP_NODE; node += TOP_NODE)
+        for (int second_write = 1; second_write >= 0; second_write--)
+          for (int low = 4; low <= 16; low *= 2)
+            for (int start = 16 + 10 * node; start <= 40 + 10 * node; start++)
+              reset_after_answer(node, start, low, second_write);
+      note($sformatf("%0d of %0d accesses after an answer met by a core reset were sent after the reset acted",
+                     answer_decisive, answer_trials));
+      if (answer_decisive < answer_trials / 2)
+        fail("too few accesses after an answer were sent after the core reset acted, so the sweep tested little");
+
       // Flows are picked up again as new flows, and the indirection table was kept
       program_key(example_key());
       for (int f = 1; f <= 16; f++) begin
@@ -3016,6 +3123,238 @@ module rss_tb;
       wait_delivered(10000, "ring_reset");
       if (staged_count == 0) fail("no descriptor was staged during the ring resets");
       check_counters("ring_reset");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // skewed_spray: 64 flows, one in each set they use, rotated over the ports round by round so
+    // that every port sends four frames of each bank in turn, in step, with one port late
+
+    int skew_flow [64];
+    bit skew_on = 1'b0;
+    int skew_round = 0;
+    int skew_first_round = 0;
+    longint skew_start = 0;
+    real skew_cycles_per_frame = 3.36;
+    int skew_delay [4];
+    rx_packet skew_sent [4][$];
+    int skew_backlog [4];
+    int skew_backlog_total = 0;
+    int skew_backlog_peak [4];
+
+    // Flow f is in bank f / 16, and no two flows share a set
+    function automatic void choose_spread_flows();
+      flow_t f;
+      bit [31:0] h;
+      bit known;
+      int attempts;
+      for (int bank = 0; bank < 4; bank++)
+        for (int n = 0; n < 16; n++) begin
+          attempts = 0;
+          do begin
+            f = random_flow(0);
+            h = flow_hash(f);
+            attempts++;
+          end while (attempts < 2000000 &&
+                     (int'(h[1:0]) != bank || h[19:0] == 0 || flow_ids.exists(h[19:0]) ||
+                      set_use.exists(h[9:0]) || !word_allowed(h)));
+          if (attempts >= 2000000) begin
+            fail("bench could not find a flow for an unused set");
+            return;
+          end
+          known = 1'b0;
+          foreach (word_values[i]) if (word_values[i] == int'(h[8:2])) known = 1'b1;
+          if (!known) word_values.push_back(int'(h[8:2]));
+          skew_flow[16 * bank + n] = add_flow(f);
+        end
+    endfunction
+
+    // Round k carries sequence number k of every flow, and flow f goes to port (k + f) mod 4. A
+    // port sends its 16 flows of the round in increasing f, one frame every skew_cycles_per_frame.
+    function automatic longint skew_due(int p, int index);
+      return skew_start + longint'($floor(index * skew_cycles_per_frame)) + skew_delay[p];
+    endfunction
+
+    function automatic void skew_generate_round();
+      rx_packet pk;
+      int f;
+      int index;
+      for (int p = 0; p < 4; p++)
+        for (int j = 0; j < 16; j++) begin
+          f = ((p - skew_round) % 4 + 4) % 4 + 4 * j;
+          index = 16 * (skew_round - skew_first_round) + j;
+          pk = min_packet(skew_flow[f], skew_round, p);
+          pk.earliest = skew_due(p, index);
+          register_packet(pk, 1'b1);
+          push_packet(pk, 1'b0);
+          skew_sent[p].push_back(pk);
+        end
+      skew_round++;
+      for (int f = 0; f < 64; f++) flows[skew_flow[f]].next_seq = skew_round;
+    endfunction
+
+    // Frames due more than one cycle ago that the port has not started
+    function automatic void skew_step();
+      while (skew_on && skew_due(0, 16 * (skew_round - skew_first_round)) - skew_delay[0] <= cycle + 64)
+        skew_generate_round();
+      skew_backlog_total = 0;
+      for (int p = 0; p < 4; p++) begin
+        skew_backlog[p] = 0;
+        for (int i = 0; i < port_queue[p].size(); i++) begin
+          if (port_queue[p][i].earliest + 2 >= cycle) break;
+          if (port_queue[p][i].t_first < 0) skew_backlog[p]++;
+        end
+        if (skew_backlog[p] > skew_backlog_peak[p]) skew_backlog_peak[p] = skew_backlog[p];
+        skew_backlog_total += skew_backlog[p];
+      end
+    endfunction
+
+    function automatic void skew_begin(int late_port, int late_cycles);
+      for (int p = 0; p < 4; p++) begin
+        skew_delay[p] = (p == late_port) ? late_cycles : 0;
+        skew_backlog_peak[p] = 0;
+      end
+      skew_first_round = skew_round;
+      skew_start = cycle + 4;
+      skew_on = 1'b1;
+    endfunction
+
+    // Frames that the port started in (from, to], one cycle after they were due when it keeps up
+    function automatic real skew_port_gbps(int p, longint from, longint to);
+      int taken;
+      taken = 0;
+      foreach (skew_sent[p][i])
+        if (skew_sent[p][i].t_first > from && skew_sent[p][i].t_first <= to) taken++;
+      return 672.0 * taken / ((to - from) * period_ns);
+    endfunction
+
+    function automatic real skew_descriptor_rate(longint from, longint to);
+      int left;
+      left = 0;
+      for (int p = 0; p < 4; p++)
+        foreach (skew_sent[p][i])
+          if (skew_sent[p][i].t_out > from && skew_sent[p][i].t_out <= to) left++;
+      return real'(left) / (to - from);
+    endfunction
+
+    function automatic int skew_peak();
+      int peak;
+      peak = 0;
+      for (int p = 0; p < 4; p++) if (skew_backlog_peak[p] > peak) peak = skew_backlog_peak[p];
+      return peak;
+    endfunction
+
+    task automatic test_skewed_spray();
+      int late_port;
+      int late_cycles;
+      int refusal_cycles;
+      int recovery_limit;
+      int window;
+      int windows;
+      longint from;
+      longint recovered;
+      longint released;
+      real gbps;
+      real slowest;
+      real rate;
+      int ordered;
+      watchdog_cycles = 100000;
+      check_staged = 1'b0;
+      rss_key = example_key();
+      word_limit = 8;
+      choose_spread_flows();
+      for (int f = 0; f < 64; f++)
+        if (int'(flows[skew_flow[f]].hash[1:0]) != f / 16) fail($sformatf("bench: flow %0d is not in bank %0d", f, f / 16));
+      need_flow_words();
+      program_key(rss_key);
+      program_tables();
+      for (int f = 0; f < flows.size(); f++) flow_checked[f] = 1'b1;
+      skew_cycles_per_frame = cycles_per_min_frame();
+      window = 2016;
+
+      // Refusal by the queue manager with one port 250 cycles late. The ports must have taken
+      // every frame that was due within recovery_limit cycles, and then keep up.
+      late_port = 1;
+      late_cycles = 250;
+      refusal_cycles = 1000;
+      recovery_limit = 3000;
+      void'($value$plusargs("refusal_late_port=%d", late_port));
+      void'($value$plusargs("refusal_late_cycles=%d", late_cycles));
+      void'($value$plusargs("refusal_cycles=%d", refusal_cycles));
+      skew_begin(late_port, late_cycles);
+      while (cycle < skew_start + 5000) @(posedge clk);
+      qm_mode[0] = 1;
+      qm_mode[1] = 1;
+      wait_cycles(refusal_cycles);
+      qm_mode[0] = 0;
+      qm_mode[1] = 0;
+      released = cycle;
+      note($sformatf("queue manager ready again after %0d cycles, backlog %0d frames", refusal_cycles, skew_backlog_total));
+      recovered = -1;
+      while (cycle < released + recovery_limit) begin
+        @(posedge clk);
+        if (recovered < 0 && skew_backlog_total == 0) recovered = cycle;
+      end
+      if (recovered < 0) begin
+        note($sformatf("backlog still %0d frames (%0d, %0d, %0d and %0d) %0d cycles after the refusal",
+                       skew_backlog_total, skew_backlog[0], skew_backlog[1], skew_backlog[2], skew_backlog[3],
+                       recovery_limit));
+        figure_at_most("skewed_recovery_cycles", cycle - released + 1, recovery_limit);
+      end else begin
+        figure_at_most("skewed_recovery_cycles", recovered - released, recovery_limit);
+      end
+      for (int p = 0; p < 4; p++) skew_backlog_peak[p] = 0;
+      from = cycle;
+      while (cycle < from + window + 8) @(posedge clk);
+      slowest = 1.0e9;
+      for (int p = 0; p < 4; p++) begin
+        gbps = skew_port_gbps(p, from, from + window);
+        note($sformatf("rx%0d took %0.1f Gb/s of minimum frames in the %0d cycles after recovery", p, gbps, window));
+        if (gbps < slowest) slowest = gbps;
+      end
+      rate = skew_descriptor_rate(from, from + window);
+      skew_on = 1'b0;
+      $display("FIGURE skewed_descriptors_per_cycle %0g", rate);
+      figure_at_least("skewed_port_gbps_min", slowest, 200.0);
+      figure_at_most("skewed_backlog_after_recovery_max", skew_peak(), 8);
+      wait_delivered(30000, "skewed_spray, after the refusal");
+
+      // No refusal and port 0 700 cycles late, so that each flow's frame on it comes 13 rounds after
+      // the round's frames on the others. Every 2,016-cycle window is held to 200 Gb/s on every port.
+      late_port = 0;
+      late_cycles = 700;
+      windows = 4;
+      void'($value$plusargs("late_port=%d", late_port));
+      void'($value$plusargs("late_cycles=%d", late_cycles));
+      void'($value$plusargs("late_windows=%d", windows));
+      skew_begin(late_port, late_cycles);
+      slowest = 1.0e9;
+      rate = 1.0e9;
+      for (int w = 0; w < windows; w++) begin
+        from = skew_start + late_cycles + 500 + w * window;
+        while (cycle < from + window + 8) @(posedge clk);
+        for (int p = 0; p < 4; p++) begin
+          gbps = skew_port_gbps(p, from, from + window);
+          if (gbps < slowest) slowest = gbps;
+        end
+        if (skew_descriptor_rate(from, from + window) < rate) rate = skew_descriptor_rate(from, from + window);
+        note($sformatf("rx%0d %0d cycles late: window %0d, %0.1f Gb/s on the slowest port so far, %0.3f descriptors a cycle, backlog %0d frames",
+                       late_port, late_cycles, w, slowest, skew_descriptor_rate(from, from + window), skew_backlog_total));
+      end
+      skew_on = 1'b0;
+      $display("FIGURE skewed_late_descriptors_per_cycle %0g", rate);
+      figure_at_least("skewed_late_port_gbps_min", slowest, 200.0);
+      figure_at_most("skewed_late_backlog_max", skew_peak(), 8);
+      wait_delivered(30000, "skewed_spray, port far behind");
+      note($sformatf("%0d descriptors, %0d staged", delivered_total, staged_count));
+      if (staged_count == 0) fail("skewed_spray staged no descriptor, so the late port tested nothing");
+
+      ordered = 0;
+      for (int f = 0; f < 64; f++)
+        if (delivered_in_order(skew_flow[f])) ordered++;
+        else fail($sformatf("flow %0d: %0d of %0d descriptors, not all in sequence order", f,
+                            flow_received[skew_flow[f]].size(), flows[skew_flow[f]].next_seq));
+      figure_at_least("skewed_flows_in_order", ordered, 64);
+      check_counters("skewed_spray");
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -3830,6 +4169,7 @@ module rss_tb;
       "ring_reset": core.test_ring_reset();
       "ring": core.test_ring();
       "random": core.test_random();
+      "skewed_spray": core.test_skewed_spray();
       default: core.fail($sformatf("no run named %0s", test_name));
     endcase
     if (errors == 0) $display("BENCH PASS");
