@@ -252,9 +252,11 @@ registers are listed in the Interface, section Configuration ring. The host work
    data in the data field, and a write returns the data as written.
 #. Send the next word.
 
-A word addressed to no node (node number 5 to 7) comes back unchanged six cycles after it was
-sent. If ``ring_out_ready`` falls while a word is out, that access is lost, and the host sends
-it again once ``ring_out_ready`` is 1. The RSS key should be written while the ports are idle.
+A word addressed to no node (node number 5 to 7) comes back unchanged. When the host drives it
+after rising edge n of ``ring_clk``, it is on ``ring_out`` after edge n + 5, so the host samples
+it at edge n + 6. If ``ring_out_ready`` falls while a word is out, that access is lost, and the
+host sends it again once ``ring_out_ready`` is 1. The RSS key should be written while the ports
+are idle.
 
 Scan
 ----

@@ -183,9 +183,10 @@ where it is packed from lane 0 (``tkeep`` of 0x0000000F means 4 bytes). The firs
      - user bits, carried to the descriptor unchanged
 
 ``rx_tready`` is 0 while the core is in reset, during the flow-table clear that follows it
-(128 cycles after the synchronized release), and while the port's descriptor FIFO has fewer
-than 8 free entries. Otherwise it is 1, so a port takes one beat each cycle. A port never
-drops a packet that it has accepted. The length field is carried and never checked.
+(see Resets), and while the port's descriptor FIFO has fewer than 8 free entries. At
+``HASH_WIDTH`` 96 it is also 0 for a first beat less than three cycles after the previous first
+beat. Otherwise it is 1, so a port takes one beat each cycle. A port never drops a packet that
+it has accepted. The length field is carried and never checked.
 
 Parsing
 ~~~~~~~
@@ -229,9 +230,11 @@ The tuple is the Toeplitz input, in this byte order:
      - 0
 
 A packet is truncated when ``tlast`` comes before the last byte that its class needs, with
-``tkeep`` taken into account. A truncated packet gets hash 0, layer types 0, fragment bit 0 and
-the truncated bit. Its VLAN field counts the tags whose two TPID bytes arrived. It is otherwise
-handled like any other packet, including ordering.
+``tkeep`` taken into account. A frame that ends before its EtherType, or before the TPID of a
+tag, is truncated. An IPv4 header with IHL below 5 needs only its IHL byte, and a third tag only
+its TPID. A truncated packet gets hash 0, layer types 0, fragment bit 0 and the truncated bit.
+Its VLAN field counts the tags whose two TPID bytes arrived. It is otherwise handled like any
+other packet, including ordering.
 
 A fragment has layer 4 type 0, since its ports are not hashed. A packet with a third tag is
 non-IP with a VLAN field of 2. The IP version nibble and the IPv4 total length are not checked.
@@ -430,8 +433,9 @@ Configuration ring
 
 A ring word is {valid [47], write [46], node [45:43], address [42:32], data [31:0]}. The ring
 runs from ``ring_in`` through the nodes of ports 0 to 3 (node numbers 0 to 3) and the top node
-(node 4) to ``ring_out``. Every node registers the word once on each ``ring_clk`` edge, so a word
-that is addressed to no node leaves ``ring_out`` six cycles after it enters.
+(node 4) to ``ring_out``. Every node registers the word once on each ``ring_clk`` edge. A word
+addressed to no node that the host drives after rising edge n of ``ring_clk`` is on ``ring_out``
+after edge n + 5, so the host samples it at edge n + 6.
 
 A node that is addressed holds the word and passes a zero word on instead. It carries out the
 access in the core domain and then sends the word on, with the read data in the data field
@@ -557,7 +561,8 @@ through one two-stage synchronizer at each level, so its effect starts within th
 its own clock.
 
 While ``rst_n`` is low, and during the 128-cycle flow-table clear that follows its release,
-every ``rxN_tready`` and ``qmK_valid`` is 0. The reset discards every packet and descriptor in
+every ``rxN_tready`` and ``qmK_valid`` is 0. The first beat is transferred at the 131st rising
+edge of ``clk`` that sees ``rst_n`` high. The reset discards every packet and descriptor in
 flight, empties the FIFOs, frees every context and clears every flow entry, counter, key word
 and TIMEOUT. The first beat accepted afterwards starts a new packet, so a sender that was in
 the middle of a packet drops its remainder. Flows that were running are picked up again as new
@@ -567,7 +572,8 @@ and a write then lands in the freshly reset register.
 While ``ring_rst_n`` is low, every node's ring word register and holding register are
 cleared and ``ring_out_ready`` is 0. An access in flight is lost and never comes back, so the
 host sends it again once ``ring_out_ready`` is 1. The packet streams are not affected, and a
-core-side access that had already started still completes. ``ring_out_ready`` rises only when
+core-side access that had already started still completes. An access that waits for a core
+side in reset has not started, so a ring reset loses it. ``ring_out_ready`` rises only when
 every node is out of reset and no node still waits for the core side to finish an access
 from before the reset, so the first word sent after it rises is handled normally.
 

@@ -668,10 +668,8 @@ takes to empty. In the worst case every one of its 128 entries is for one bank a
 ports keep that bank busy, so the port gets every fourth turn and its FIFO empties in
 128 x 4 x T cycles, where T is the bank's cycles a turn. The timebase advanced in every cycle of
 the runs above, since no FIFO filled and no stream was refused, so all of those cycles count.
-With T of 3 the FIFO empties in 1,536 cycles, which the smallest legal limit of 2,048 covers. The
-last pattern above reaches T of 4.0, and its FIFO then empties in about 2,050 cycles, as long as
-that limit, so a filler behind it can be timed out falsely when TIMEOUT is set near 2,048. The
-reset value of 4,096 covers T up to 8.
+With T of 3 the FIFO empties in 1,536 cycles, and with the T of 4.0 of the last pattern above
+in about 2,050 cycles. Both are inside the smallest legal limit of 4,096, which covers T up to 8.
 
 Timing
 ------
