@@ -28,7 +28,8 @@ Stages
      - macro ports
    * - 9
      - landing
-     - partition output lands in a two-entry skid register of the crossbar
+     - partition output lands in the crossbar slot of its bank, or in the skid entry while that
+       slot is full
      -
    * - 10
      - IN
@@ -77,7 +78,7 @@ stay spare. The partition uses cycles 1 to 8, so the top uses cycles 9 to 16.
      - beat register, tuple, hash passes, table read, descriptor, partition output register
    * - 9
      - ``rss_top``
-     - landing register
+     - landing slot
    * - 10
      - ``rss_top``
      - bank input register (IN) after arbitration
@@ -553,12 +554,18 @@ with ``qmK_ready``, between the two values prepared for a pop and for none.
 Crossbar
 --------
 
-A partition's descriptor lands in the main register of a two-entry skid buffer, and
-``desc_ready`` is the flop that says the skid entry is empty. The main register asks the bank
-that hash[1:0] (descriptor bits [65:64]) names. Each bank's arbiter grants one of its four
-requests round robin, after the last port it granted, in a cycle where the bank's spare entry is
-empty and it has no timeout command waiting. A granted main register takes the skid entry or the
-new descriptor in the same edge.
+Each partition has one landing slot per bank and one skid entry. A descriptor goes into the
+slot of the bank that hash[1:0] (descriptor bits [65:64]) names when that slot is empty or
+granted in the same cycle, and otherwise into the skid entry. ``desc_ready`` is the flop that
+says the skid entry is empty, and the skid entry moves into its slot as soon as the slot frees.
+A port's descriptors for one bank therefore keep their order, while a descriptor for a busy
+bank never holds back one for another bank. Each bank's arbiter grants one of the four ports'
+slots for it round robin, after the last port it granted, in a cycle where the bank's spare
+entry is empty and it has no timeout command waiting.
+
+An arriving descriptor is written into every free slot of its port, and only its own bank's slot
+is marked valid. This keeps ``desc_data`` off the slots' clock-gate enables, which see only the
+transfer, the grants and the skid entry's bank.
 
 Flow-table clear
 ----------------

@@ -27,9 +27,9 @@ descriptor is written into the port's descriptor FIFO, which the descriptor bypa
 FIFO is empty. Beats after the tuple are accepted and dropped, since the packet body is already
 in the buffer that ``tuser`` names.
 
-At the top, each partition output lands in a register just above the partition. The crossbar
-sends each descriptor to the bank that hash[1:0] selects, through a round-robin arbiter of the
-four ports in front of every bank. The bank reads the flow's set, compares the sequence number
+At the top, each partition output lands just above the partition in one of four slots, the one
+of the bank that hash[1:0] selects, so a descriptor whose bank is busy never holds back one for
+another bank. A round-robin arbiter in front of every bank chooses among the four ports' slots. The bank reads the flow's set, compares the sequence number
 with the flow's expected number, and then either delivers the descriptor, stages it in a slot
 of the flow's reorder context, or drains staged descriptors behind it. Banks 0 and 1 share
 context store 0 and leave on ``qm0``, and banks 2 and 3 share context store 1 and leave on
@@ -117,7 +117,7 @@ top.
      - 9,687
 
 The top's own logic is about twice the plan's figure, and nothing was added to reach a size. The
-four banks with a two-stage compare, the crossbar's skid registers, the output FIFOs and the
+four banks with a two-stage compare, the crossbar's landing slots, the output FIFOs and the
 counters make it up. With four partitions the block synthesizes to about 112,700 cells before
 placement.
 
@@ -265,7 +265,7 @@ testbench measures 16.
      - partition output register
    * - 9
      - ``rss_top``
-     - landing register
+     - landing slot of the descriptor's bank
    * - 10
      - ``rss_top``
      - bank input register after arbitration
@@ -405,6 +405,45 @@ passed through the context stage again, four descriptors would make seven reads,
 Gb/s. Reading once per run would need 5/4 of the load, 0.74 per cycle. The Bank pipeline keeps
 the trigger's word for the run, so the store sees one read per descriptor at most.
 
+Crossbar
+~~~~~~~~
+
+The budget above counts a bank's load over many cycles, so it holds only if a bank can work
+whenever it has a descriptor waiting, whatever the order of banks along the ports. The worst
+order that the workload allows has every port carry four frames of one bank, then four of the
+next, with the ports in step. During one such run of 13.4 cycles the on-time ports offer up to
+16 descriptors to one bank, 1.19 a cycle against its capacity of 0.57, and the other banks get
+nothing new.
+
+If a port offered only its oldest descriptor, the ports would wait on that bank together and
+take their turns in step, and the block could take no more than about one descriptor a cycle.
+Each port therefore has a landing slot for every bank, and a descriptor for a busy bank waits in
+its slot while the port goes on to the next bank. The bank works off its run during the next
+runs, so the load that counts is its share over a round of 16 frames a port (53.8 cycles), 16
+descriptors or 0.30 a cycle, which is the load in the table above.
+
+.. list-table:: Crossbar, same order and load
+   :header-rows: 1
+
+   * - resource
+     - capacity
+     - demand
+   * - landing slots of one bank, over a round
+     - 0.57 per cycle (the bank's)
+     - 16 / 53.8 = 0.30 per cycle
+   * - a port's hold when two of its descriptors name one bank
+     - 128 FIFO entries
+     - one grant of that bank, at most four turns of its arbiter, about 16 cycles
+
+A port is held only while its skid entry waits, that is while two of its descriptors name one
+bank and the bank has not taken the first. Its FIFO fills by one entry in 3.36 cycles during the
+hold and has room for far more. The ``skewed_spray`` bench run measures this order with one port
+late. After a refusal of 1,000 cycles with one port 250 cycles late, the backlog is gone 1,172
+cycles later and every port takes 200 Gb/s (1.19 descriptors a cycle). With one port 700
+cycles late and no refusal every port holds 200 Gb/s. Offered at the ports' full rate with one
+port 90 cycles late, the block takes 2.0 descriptors a cycle, and the slowest port 336 Gb/s,
+which is the partitions' own hash rate.
+
 Workload
 ~~~~~~~~
 
@@ -428,7 +467,7 @@ The run first offers minimum frames at 200 Gb/s on every port with cross-port sk
 fast as each port takes them, and measures the second phase over a 2,000-cycle window. There
 every port took a frame every 2 cycles, the partition's hash rate at ``HASH_WIDTH`` 144, or
 1,000 frames in the window. ``port_gbps_min`` counts, for the slowest port, the frames whose
-descriptors also left within the window, and the run measured 335 Gb/s with about 36% of the
+descriptors also left within the window, and the run measured 332 Gb/s with about 36% of the
 descriptors staged. The banks therefore keep up with the ports' own limit, which is 1.67 times
 the required rate. At that limit the four ports offer 2.0 descriptors a cycle, so each output
 stream carries close to its full rate of one a cycle, and each bank 0.5. With s = 0.36, r at most
@@ -460,7 +499,11 @@ Clocks
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The only crossings between
 the clocks are in the ring nodes. A ring access waits in a ring-domain holding register and
 crosses to the core by a request and acknowledge handshake through two-flop synchronizers, so
-the configuration registers and the indirection table live in the core domain.
+the configuration registers and the indirection table live in the core domain. Each word that a
+node takes flips a phase bit that travels with the request, and the acknowledge returns the
+phase of the access that it ends. A core reset can cut an acknowledge short after the ring side
+has seen it, and the core side then runs the access again after the clear. That second
+acknowledge carries the old phase, so it never answers the host's next word.
 
 The core clock enters on the west edge at the height of the band's south edge, 94.7 um above the
 south edge of the die. Its trunk runs east on M6 to the centre of the row of partitions and
@@ -621,8 +664,10 @@ Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
 The partition output register (cycle 8) drives ``desc_data`` and ``desc_valid`` straight to
-the main register of the top's two-entry landing skid (cycle 9), through nothing but the skid's
-input multiplexer. ``desc_ready`` comes back from the top flop that says the skid entry is empty.
+the top's landing slots and skid entry (cycle 9), through nothing but the slots' input
+multiplexer. Bits [65:64] of ``desc_data`` also choose the slot that marks the descriptor valid,
+but they reach no clock-gate enable, because an arriving descriptor is written into every free
+slot. ``desc_ready`` comes back from the top flop that says the skid entry is empty.
 Each of these is a one-cycle path between two levels, and its 1,000 ps is split as below. The
 skew term is the block's skew limit, since the two registers are on different levels' trees.
 

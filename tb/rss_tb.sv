@@ -3135,6 +3135,7 @@ module rss_tb;
     int skew_first_round = 0;
     longint skew_start = 0;
     real skew_cycles_per_frame = 3.36;
+    bit skew_back_to_back = 1'b0;
     int skew_delay [4];
     rx_packet skew_sent [4][$];
     int skew_backlog [4];
@@ -3192,10 +3193,17 @@ module rss_tb;
       for (int f = 0; f < 64; f++) flows[skew_flow[f]].next_seq = skew_round;
     endfunction
 
+    // Paced rounds are made 64 cycles ahead of their schedule. Back-to-back rounds are all due at
+    // once, so they are made only while a port has fewer than two rounds queued.
+    function automatic bit skew_round_due();
+      if (skew_back_to_back) return shortest_port_queue() < 32;
+      return skew_due(0, 16 * (skew_round - skew_first_round)) - skew_delay[0] <= cycle + 64;
+    endfunction
+
     // Frames due more than one cycle ago that the port has not started
     function automatic void skew_step();
-      while (skew_on && skew_due(0, 16 * (skew_round - skew_first_round)) - skew_delay[0] <= cycle + 64)
-        skew_generate_round();
+      while (skew_on && skew_round_due()) skew_generate_round();
+      if (skew_back_to_back) return;
       skew_backlog_total = 0;
       for (int p = 0; p < 4; p++) begin
         skew_backlog[p] = 0;
@@ -3256,6 +3264,7 @@ module rss_tb;
       real gbps;
       real slowest;
       real rate;
+      longint frames;
       int ordered;
       watchdog_cycles = 100000;
       check_staged = 1'b0;
@@ -3347,6 +3356,38 @@ module rss_tb;
       wait_delivered(30000, "skewed_spray, port far behind");
       note($sformatf("%0d descriptors, %0d staged", delivered_total, staged_count));
       if (staged_count == 0) fail("skewed_spray staged no descriptor, so the late port tested nothing");
+
+      // Frames back to back, limited only by rx_tready, with port 2 90 cycles late. A port's rate
+      // is bounded by both what it took and what left for it, as in the workload.
+      late_port = 2;
+      late_cycles = 90;
+      void'($value$plusargs("full_late_port=%d", late_port));
+      void'($value$plusargs("full_late_cycles=%d", late_cycles));
+      skew_cycles_per_frame = 0.0;
+      skew_back_to_back = 1'b1;
+      skew_begin(late_port, late_cycles);
+      window_start = skew_start + 1000;
+      window_end = window_start + 2000;
+      window_descriptors = 0;
+      for (int p = 0; p < 4; p++) begin
+        window_frames[p] = 0;
+        window_delivered[p] = 0;
+      end
+      while (cycle < window_end) @(posedge clk);
+      skew_on = 1'b0;
+      slowest = 1.0e9;
+      for (int p = 0; p < 4; p++) begin
+        frames = (window_delivered[p] < window_frames[p]) ? window_delivered[p] : window_frames[p];
+        gbps = 672.0 * frames / ((window_end - window_start) * period_ns);
+        note($sformatf("back to back, rx%0d %0d cycles late: rx%0d took %0d frames and %0d of its descriptors left in %0d cycles, %0.1f Gb/s",
+                       late_port, late_cycles, p, window_frames[p], window_delivered[p], window_end - window_start, gbps));
+        if (gbps < slowest) slowest = gbps;
+      end
+      rate = real'(window_descriptors) / (window_end - window_start);
+      $display("FIGURE skewed_full_rate_descriptors_per_cycle %0g", rate);
+      figure_at_least("skewed_full_rate_port_gbps_min", slowest, 200.0);
+      wait_delivered(30000, "skewed_spray, back to back");
+      skew_back_to_back = 1'b0;
 
       ordered = 0;
       for (int f = 0; f < 64; f++)
