@@ -25,27 +25,36 @@ foreach inst [instances_of SDF*] {
   lappend flops $inst
 }
 
-# A synchronizer's first stage feeds its second stage alone, through one gate at most. The chain
-# passes from the first stage straight to the second, so it never ends on a first stage and the
-# first stage's output reaches no other flop.
+# A synchronizer's first stage feeds its second stage alone, through one gate at most and the
+# buffers that placement's repair put on the wire between them. The chain passes from the first
+# stage straight to the second, so it never ends on a first stage and the first stage's output
+# reaches no other flop.
 set follower [dict create]
 foreach inst $flops {
   if {![string match $synchronizer_first_stage [$inst getName]]} {
     continue
   }
   set reached {}
-  foreach load [loads_of [[$inst findITerm QN] getNet]] {
-    set gate [$load getInst]
-    if {[string match SDF* [[$gate getMaster] getName]]} {
-      lappend reached $gate
-      continue
-    }
-    foreach output [$gate getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        foreach next [loads_of [$output getNet]] {
-          if {[string match SDF* [[[$next getInst] getMaster] getName]] && [[$next getMTerm] getName] eq "D"} {
-            lappend reached [$next getInst]
-          }
+  set nets [list [list [[$inst findITerm QN] getNet] 0 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net depth logic
+    set nets [lrange $nets 1 end]
+    foreach load [loads_of $net] {
+      set gate [$load getInst]
+      set master [[$gate getMaster] getName]
+      if {[string match SDF* $master]} {
+        if {$depth == 0 || [[$load getMTerm] getName] eq "D"} {
+          lappend reached $gate
+        }
+        continue
+      }
+      set gate_logic [expr {$logic + ![string match BUF* $master]}]
+      if {$gate_logic > 1 || $depth >= 4} {
+        continue
+      }
+      foreach output [$gate getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] [expr {$depth + 1}] $gate_logic]
         }
       }
     }
