@@ -970,7 +970,10 @@ gave a core of about 82 x 82 um. The floorplan script counts the synthesized net
 flop at the size of its scan twin, 2,741 um2, and adds the 35 um2 of taps that it measures, which
 gives a core of 84.24 x 84.24 um in a die of 88.56 x 88.56 um and a starting utilization of
 52.0% (first placement). The core is square, because the band above the partitions is already
-taller than it must be.
+taller than it must be. This outline is frozen with the RTL, because the top and the chip are
+planned around it. A later change of the partition's logic moves its utilization instead, and
+the floorplan check holds that within one point of 52%. The ring node's phase bits brought the
+scan-size count to 2,745 um2, which the frozen core still takes at 52.0%.
 
 The four partitions stand in a row in R0 orientation, 6.144 um above the south edge, with 11.856
 um channels between them and about 8 um at each end. The origins and the channels are rounded to

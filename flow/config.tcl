@@ -61,7 +61,10 @@ set synth_blackboxes(rss_port) {}
 set synth_blackboxes(rss_top) {rss_port}
 
 # Floorplan
-set target_utilization 0.52
+# The partition's core is the square that 52% starting utilization gave at RTL freeze, and the
+# top's outline follows from it. The outline is the integration's, so a later change of the logic
+# moves the utilization instead, which the floorplan check holds within a point of 52%.
+set partition_core_size 84.24
 set macro_keepout 2.16
 set die_margin 2.16
 set top_channel 12.0

@@ -128,12 +128,6 @@ proc tap_area {} {
   return $area
 }
 
-proc remove_taps {} {
-  foreach inst [instances_of $::tap_cell] {
-    odb::dbInst_destroy $inst
-  }
-}
-
 # Placeable area by the synthesized netlist; flops count at the size of their scan twin
 set cell_area 0.0
 set macro_area 0.0
@@ -152,12 +146,6 @@ foreach inst [$block getInsts] {
 puts [format "Floorplan: cells %.1f um2 (scan size), macros %.1f um2" $cell_area $macro_area]
 
 if {$level eq "rss_port"} {
-
-  # Width of the top that a partition of this outline gives, and the band left above the row
-  proc top_band {die_width die_height} {
-    set top_width [expr {2 * $::top_end_margin + 4 * $die_width + 3 * $::top_channel}]
-    return [expr {$top_width / 2 - $::top_row_offset - $die_height}]
-  }
 
   proc place_partition_macros {} {
     set sram [lindex [instances_of fakeram7_256x32] 0]
@@ -186,30 +174,14 @@ if {$level eq "rss_port"} {
     return [list $sram $fifo_west $fifo_east]
   }
 
-  # Outline: square unless the top's band above the partitions would fall short,
-  # then wider at the same area. Taps are measured and the outline rebuilt once.
-  set taps 0.0
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set core_area [expr {($cell_area + $taps + $macro_area) / $target_utilization}]
-    set core_width [expr {sqrt($core_area)}]
-    while {[top_band [expr {$core_width + 2 * $die_margin}] \
-              [expr {$core_area / $core_width + 2 * $die_margin}]] < $top_band_min} {
-      set core_width [expr {$core_width + $site_width}]
-    }
-    set core_width [snap_up $core_width $site_width]
-    set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-    build_outline [expr {$core_width + 2 * $die_margin}] [expr {$core_height + 2 * $die_margin}]
-    set macros [place_partition_macros]
-    insert_taps
-    set measured [tap_area]
-    puts [format "Floorplan pass %d: core %.3f x %.3f um, taps %.1f um2" \
-      $pass $core_width $core_height $measured]
-    if {abs($measured - $taps) < 0.001 * $core_area} {
-      break
-    }
-    set taps $measured
-    remove_taps
-  }
+  # Outline: the frozen square core
+  set die_size [expr {$partition_core_size + 2 * $die_margin}]
+  build_outline $die_size $die_size
+  set macros [place_partition_macros]
+  insert_taps
+  set core_area [expr {$partition_core_size * $partition_core_size}]
+  puts [format "Floorplan: core %.3f um square, taps %.1f um2, starting utilization %.1f%%" \
+    $partition_core_size [tap_area] [expr {100 * ($cell_area + [tap_area] + $macro_area) / $core_area}]]
   lassign $macros sram fifo_west fifo_east
 
   # Pins: streams south, descriptors north over the FIFO, ring and scan across at equal heights
