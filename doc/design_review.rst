@@ -88,7 +88,7 @@ its tree stage, clock stage and global route (C13 to C19).
      - Bank capacity is stated as 1/(1 + s + r + h), with the staged share s, the lost
        context reads r and the same-set holds h, and the workload uses 64 flows, 16 in each
        bank, with no set holding three (Specification, Throughput).
-     - ``workload`` (``port_gbps_min`` of at least 200, 335 measured with about 36% of
+     - ``workload`` (``port_gbps_min`` of at least 200, 332 measured with about 36% of
        descriptors staged)
    * - R8
      - Each level synchronized ``ring_rst_n`` on its own, so a write in the first ring cycle
@@ -213,7 +213,7 @@ its tree stage, clock stage and global route (C13 to C19).
        the store sees at most one read per descriptor, 0.61 per cycle with the scan (Bank
        pipeline, Drain runs). Capacity is budgeted per bank pair with the staged share, lost
        context reads and same-set holds (Specification, Throughput).
-     - ``workload`` (335 Gb/s on the slowest port with about 36% of descriptors staged,
+     - ``workload`` (332 Gb/s on the slowest port with about 36% of descriptors staged,
        against at least 200)
    * - C1
      - The tree builder's own repair of long clock wires puts five signal buffers (BUFx4f and
@@ -540,6 +540,85 @@ were gaps of the document that the RTL already handled.
      - The smallest legal TIMEOUT is now 4,096, the reset value (Interface, Contexts and
        timeout).
      - measured cycles per turn in a directed simulation; ``timeout``
+
+Review of the crossbar slots and the ring handshake's phase
+-----------------------------------------------------------
+
+Two faults were found on the signed-off design of 63d1946 with runs of the bench (X1 and X2).
+Their fixes change the crossbar's landing and the ring handshake, so a reviewer who had no part
+in them read the requirements, the Specification, the Bank pipeline and the Interface, without
+the RTL, and worked cases through them (X3 to X8). Each finding was then read against the RTL.
+X3 and X4 were gaps of the documents that the RTL already handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - X1
+     - The workload's ports carry four frames of one bank, then four of the next, in step, one
+       port late. Each port offered only its oldest descriptor, so all four waited on one bank
+       and the round-robin arbiter kept them in step. The block took 0.94 descriptors a cycle
+       against 1.19, and after a refusal of 1,000 cycles the backlog grew without end.
+     - high
+     - A landing slot per bank and port, with one skid entry a port (Bank pipeline, Crossbar).
+       The throughput budget counts the crossbar (Specification, Throughput, Crossbar).
+     - ``skewed_spray`` (recovery, 200 Gb/s with one port 700 cycles late, 336 Gb/s back to
+       back)
+   * - X2
+     - A core reset of 4 to 16 cycles just after a ring node's core side answered cleared the
+       acknowledge while the request was still high. The core side ran the access again after
+       the clear, and its acknowledge answered the host's next word, whose write was lost.
+     - high
+     - The request carries a phase bit that the acknowledge returns, and the ring side takes
+       only an acknowledge of its own phase (Specification, Clocks).
+     - ``core_reset`` (300 cases at port 0's node and the top node)
+   * - X3
+     - After a ring reset, an acknowledge of an access that the core side started before it
+       could answer the host's first word, since the ring side's phase restarts at 0.
+     - medium
+     - None needed in the RTL. The acknowledge falls with the request, and the core side's busy
+       flag keeps ``ring_out_ready`` low until a started access has finished. The Specification
+       now says so (Clocks).
+     - ``ring_reset``, ``core_reset`` (ring reset pulse right after the core side took a write)
+   * - X4
+     - A rerun after a core reset could carry out the host's next word if the core side read
+       the ring side's holding register when the access completes.
+     - medium
+     - None needed in the RTL. The core side copies the word into its request register when it
+       starts and never reads the holding register again. The Specification now says so.
+     - ``core_reset`` (next word a write or a read of another register)
+   * - X5
+     - Near the end of a core reset, whether an answered access runs again depends on the
+       synchronizers' timing, so the Interface's promise that its write is found after the
+       clear does not always hold.
+     - low
+     - The Interface now leaves it free whether such a write is found after the clear.
+     - ``core_reset`` accepts either value for that write
+   * - X6
+     - The Specification's count of crossbar wires across a cut between banks, about 520,
+       assumed one landing register per partition. With slots kept near their partition the
+       middle cut carries about 990.
+     - medium
+     - The Floorplan section gives 520 as the least and cites the global route of the present
+       RTL.
+     - global route of the build of 4413172, no overflow
+   * - X7
+     - The Crossbar budget said a port goes on to the next bank while its descriptor waits in
+       the slot. A port is held while its slot and skid entry both hold descriptors of one
+       bank, so it goes on only after three of a run of four were taken.
+     - low
+     - The budget is restated with the bank's input entries and the port FIFO taking up the run.
+     - ``skewed_spray``
+   * - X8
+     - The ports' own limit is 3.36 / 2 = 1.68 times the required rate, not 1.67.
+     - low
+     - Corrected.
+     -
 
 Findings of the model checking
 ------------------------------

@@ -567,10 +567,10 @@ flight, empties the FIFOs, frees every context and clears every flow entry, coun
 and TIMEOUT. The first beat accepted afterwards starts a new packet, so a sender that was in
 the middle of a packet drops its remainder. Flows that were running are picked up again as new
 flows (status 6). A ring access that is waiting for the core side completes after the clear,
-and a write then lands in the freshly reset register. This also holds for an access that the
-core side answered just before the reset when the ring side had not yet taken the answer as the
-reset ended. Its word comes back once, and its write can be found in the register after the
-clear. The word that the host sends next is carried out as sent.
+and a write then lands in the freshly reset register. An access that the core side answered in
+the last few cycles before the reset may also run once more after the clear, so its write may or
+may not be found in the register afterwards. Its word comes back once either way, and the word
+that the host sends next is carried out as sent.
 
 While ``ring_rst_n`` is low, every node's ring word register and holding register are
 cleared and ``ring_out_ready`` is 0. An access in flight is lost and never comes back, so the

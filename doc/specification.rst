@@ -27,9 +27,8 @@ descriptor is written into the port's descriptor FIFO, which the descriptor bypa
 FIFO is empty. Beats after the tuple are accepted and dropped, since the packet body is already
 in the buffer that ``tuser`` names.
 
-At the top, each partition output lands just above the partition in one of four slots, the one
-of the bank that hash[1:0] selects, so a descriptor whose bank is busy never holds back one for
-another bank. A round-robin arbiter in front of every bank chooses among the four ports' slots. The bank reads the flow's set, compares the sequence number
+At the top, each partition output lands in one of four slots, the one of the bank that
+hash[1:0] selects, so a descriptor whose bank is busy never holds back one for another bank. A round-robin arbiter in front of every bank chooses among the four ports' slots. The bank reads the flow's set, compares the sequence number
 with the flow's expected number, and then either delivers the descriptor, stages it in a slot
 of the flow's reorder context, or drains staged descriptors behind it. Banks 0 and 1 share
 context store 0 and leave on ``qm0``, and banks 2 and 3 share context store 1 and leave on
@@ -411,16 +410,19 @@ Crossbar
 The budget above counts a bank's load over many cycles, so it holds only if a bank can work
 whenever it has a descriptor waiting, whatever the order of banks along the ports. The worst
 order that the workload allows has every port carry four frames of one bank, then four of the
-next, with the ports in step. During one such run of 13.4 cycles the on-time ports offer up to
-16 descriptors to one bank, 1.19 a cycle against its capacity of 0.57, and the other banks get
-nothing new.
+next, with the ports in step. During one such run of 13.4 cycles the three on-time ports offer
+12 descriptors to one bank, 0.9 a cycle against its capacity of 0.57, while the late port's run
+is on another bank.
 
 If a port offered only its oldest descriptor, the ports would wait on that bank together and
 take their turns in step, and the block could take no more than about one descriptor a cycle.
-Each port therefore has a landing slot for every bank, and a descriptor for a busy bank waits in
-its slot while the port goes on to the next bank. The bank works off its run during the next
-runs, so the load that counts is its share over a round of 16 frames a port (53.8 cycles), 16
-descriptors or 0.30 a cycle, which is the load in the table above.
+Each port therefore has a landing slot for every bank and one skid entry. A port is held while
+its slot and its skid entry both hold descriptors for one bank, so in a run of four it goes on
+to the next bank once that bank has taken three of them, and the fourth waits in the slot. The
+bank's input register and spare entry and the port's FIFO take up the rest of the run, and the
+ports drift out of step instead of waiting on one bank together. Over a round of 16 frames a
+port (53.8 cycles) each bank then carries 16 descriptors, 0.30 a cycle, which is the load in the
+table above.
 
 .. list-table:: Crossbar, same order and load
    :header-rows: 1
@@ -431,13 +433,11 @@ descriptors or 0.30 a cycle, which is the load in the table above.
    * - landing slots of one bank, over a round
      - 0.57 per cycle (the bank's)
      - 16 / 53.8 = 0.30 per cycle
-   * - a port's hold when two of its descriptors name one bank
-     - 128 FIFO entries
-     - one grant of that bank, at most four turns of its arbiter, about 16 cycles
+   * - a port's FIFO during a hold of three grants, at most 12 turns of the bank's arbiter
+     - 128 entries
+     - one entry in 3.36 cycles
 
-A port is held only while its skid entry waits, that is while two of its descriptors name one
-bank and the bank has not taken the first. Its FIFO fills by one entry in 3.36 cycles during the
-hold and has room for far more. The ``skewed_spray`` bench run measures this order with one port
+The ``skewed_spray`` bench run measures this order with one port
 late. After a refusal of 1,000 cycles with one port 250 cycles late, the backlog is gone 1,172
 cycles later and every port takes 200 Gb/s (1.19 descriptors a cycle). With one port 700
 cycles late and no refusal every port holds 200 Gb/s. Offered at the ports' full rate with one
@@ -468,7 +468,7 @@ fast as each port takes them, and measures the second phase over a 2,000-cycle w
 every port took a frame every 2 cycles, the partition's hash rate at ``HASH_WIDTH`` 144, or
 1,000 frames in the window. ``port_gbps_min`` counts, for the slowest port, the frames whose
 descriptors also left within the window, and the run measured 332 Gb/s with about 36% of the
-descriptors staged. The banks therefore keep up with the ports' own limit, which is 1.67 times
+descriptors staged. The banks therefore keep up with the ports' own limit, which is 1.68 times
 the required rate. At that limit the four ports offer 2.0 descriptors a cycle, so each output
 stream carries close to its full rate of one a cycle, and each bank 0.5. With s = 0.36, r at most
 0.5 / 2 + 1/64 = 0.27 and h about 0.06 (estimates), a bank's capacity is at least
@@ -499,9 +499,12 @@ Clocks
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The only crossings between
 the clocks are in the ring nodes. A ring access waits in a ring-domain holding register and
 crosses to the core by a request and acknowledge handshake through two-flop synchronizers, so
-the configuration registers and the indirection table live in the core domain. Each word that a
-node takes flips a phase bit that travels with the request, and the acknowledge returns the
-phase of the access that it ends. A core reset can cut an acknowledge short after the ring side
+the configuration registers and the indirection table live in the core domain. The core side
+copies the word into its own request register when it starts an access and never reads the
+holding register again during it. Its busy flag returns through a third synchronizer, so after a
+ring reset the node keeps ``ring_out_ready`` low until an access started before the reset has
+finished. Each word that a node takes flips a phase bit that travels with the request, and the
+acknowledge returns the phase of the access that it ends. A core reset can cut an acknowledge short after the ring side
 has seen it, and the core side then runs the access again after the clear. That second
 acknowledge carries the old phase, so it never answers the host's next word.
 
@@ -1028,11 +1031,13 @@ macros, whose M4 obstructions reach the core edge.
 Each bank sits above the partition with its number. Its two flow macros face one column and its
 slot macro the next, all against the north edge. The two banks of a pair are mirrored about
 their context store (6.08 x 16.8 um), which stands at the pair's centre with its pins towards
-the lower bank. Every partition's 130 wires (descriptor, valid and ready) reach all four banks,
-so any cut between banks carries about 520 of them. The crossbar buses may cross the macros on
-the layers above M4, where the macro obstructions stop, as well as the strip below them. No
-layer is assigned to them, and the top's global route at first placement finds room with no
-overflow on M2 to M7. The outputs leave north on M7 to the ``qm`` pins above their bank pair.
+the lower bank. Every partition's 130 wires (descriptor, valid and ready) reach its four landing
+slots and through them all four banks, so any cut between banks carries at least about 520 of
+them, and more where the placer keeps a port's slots near the partition. The crossbar buses may
+cross the macros on the layers above M4, where the macro obstructions stop, as well as the strip
+below them. No layer is assigned to them, and the top's global route of the present RTL finds
+room with no overflow on M2 to M7 (run record Build of the crossbar slots and the ring
+handshake's phase). The outputs leave north on M7 to the ``qm`` pins above their bank pair.
 The ring and scan inputs line up with partition 0's west pins across the end channel, and the
 ring and scan chains pass through the channels from each partition's east edge to the next one's
 west edge.
@@ -1131,7 +1136,7 @@ Risks
    * - context store load of a bank pair under skew
      - A drain run keeps the context word that its trigger read, so the store sees at most one
        read per descriptor, and capacity is budgeted per bank pair (see Throughput). The
-       ``workload`` run measures 335 Gb/s on the slowest port with about 36% of descriptors
+       ``workload`` run measures 332 Gb/s on the slowest port with about 36% of descriptors
        staged.
    * - 18-cycle latency
      - The split compare took one of the three spare cycles, and the ``latency`` run measures
