@@ -359,3 +359,33 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - 0 router violations, drc and lvs pass
      - 3,461 / 9,177
      - Clean make signoff of 63d1946
+   * - build of 4413172 (mends of af1e106), partition
+     - rss_port
+     - GDS, views, sign-off (FAIL on ``goals`` and ``record``)
+     - +41.6; flat +41.6
+     - 0
+     - +8.1 (sign-off, FF); flat +8.1
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 3,489
+     - Build of the crossbar slots and the ring handshake's phase
+   * - build of 4413172 (mends of af1e106), top, global route after its repair
+     - rss_top
+     - global route
+     - -10.0 (estimate)
+     - -14
+     - +9.4 (FF, estimate)
+     - 0
+     -
+     - 7,928 (placement)
+     - Build of the crossbar slots and the ring handshake's phase
+   * - build of 4413172, top, detailed route
+     - rss_top
+     - detailed route, not finished (stopped with the session)
+     -
+     -
+     -
+     -
+     - 24 to 29 violations from the 4th to the 19th iteration, mostly M5 spacing
+     -
+     - Build of the crossbar slots and the ring handshake's phase

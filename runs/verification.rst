@@ -2,9 +2,12 @@ Verification: coverage, mutants and the workload
 ================================================
 
 This record covers the testbench's coverage and mutant runs at both levels, the figures that the
-``workload`` run now checks itself, and the activity that the power and IR checks read. The RTL
-is the frozen RTL of 10fc27e throughout. Every run below used ``-j 3`` and its own ``--out``
-folder.
+``workload`` run now checks itself, and the activity that the power and IR checks read. The
+sections below were first run on the RTL of 10fc27e. The coverage and mutant figures were run
+again on the RTL of af1e106 (the crossbar's landing slots and the ring handshake's phase) with the
+bench of b66d2b5, which adds ``skewed_spray`` and a sweep in ``core_reset``. That run used
+``--only lock,design,bench,coverage,mutants`` with ``-j 4`` at the top and ``-j 3`` in the
+partition. Every other run below used ``-j 3`` and its own ``--out`` folder.
 
 Commands
 --------
@@ -21,9 +24,9 @@ Commands
 Coverage
 --------
 
-Both levels pass with margin. The bench changes below moved no coverage figure. The figures
-quoted before for the top (99.8% of lines and 99.1% of branches) date from before the bench
-changes of 3717bcd and b62d256, and the present bench gives slightly less.
+Both levels pass with margin. The figures are those of af1e106. The top has six more lines and
+one more branch than on 10fc27e, all in the crossbar, and every one of them is covered. The
+uncovered points are the same as before.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +36,8 @@ changes of 3717bcd and b62d256, and the present bench gives slightly less.
      - branches
      - bar
    * - rss_top
-     - 99.625% (1,062 of 1,066)
-     - 98.793% (491 of 497)
+     - 99.627% (1,068 of 1,072)
+     - 98.795% (492 of 498)
      - 90%
    * - rss_port
      - 100% (424 of 424)
@@ -64,8 +67,10 @@ Mutants
      - 28 of 30 (93.3%, bar 85%), one proved equivalent
      - 17 of 20 (85%, bar 70%), one proved equivalent
 
-The figures are the same before and after the bench changes. Each survivor was read against the
-RTL. None of them can be caught at the pins by a test that keeps to the Interface.
+The figures are the same on 10fc27e and on af1e106, and so are the survivors. The mutants drawn
+on af1e106 carry other numbers and line numbers, given below where they differ. Each survivor
+was read against the RTL. None of them can be caught at the pins by a test that keeps to the
+Interface.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +78,7 @@ RTL. None of them can be caught at the pins by a test that keeps to the Interfac
    * - mutant
      - what it changes
      - why no pin sees it
-   * - top 0, ``ring_node.sv:113``
+   * - top 0, ``ring_node.sv:113`` (af1e106: line 128)
      - the holding register of port 0's ring node loses its reset
      - the register is loaded on every capture before anything reads it
    * - top 27, ``flow_bank.sv:870``
@@ -84,7 +89,7 @@ RTL. None of them can be caught at the pins by a test that keeps to the Interfac
      - it only lowers the bank FIFO's filling. The output register still finds a descriptor in
        every cycle in which the stream takes one, and a refused stream stops the timebase
        whether the FIFO is full or not
-   * - top 99, port 30, port 93
+   * - top 99, port 30, port 93 (af1e106: 94)
      - clock gate enables of the key window and the descriptor register held open, and
        ``key_written`` inverted
      - each register then loads the value that it already holds, or the key window settles one
@@ -96,11 +101,11 @@ RTL. None of them can be caught at the pins by a test that keeps to the Interfac
    * - port 11, ``sram_128x64.sv:14``
      - the descriptor FIFO's high register file reads in every cycle
      - the extra reads go to the read data register, which is taken only after an issued read
-   * - port 103, ``desc_fifo.sv:136``
+   * - port 103 (af1e106: 105), ``desc_fifo.sv:136``
      - the partition's output register loads while it holds nothing
-     - the data changes only while ``desc_valid`` is low, and the top's landing register does
+     - the data changes only while ``desc_valid`` is low, and the top's landing slots do
        not take it
-   * - port 97, ``sync_bit.sv:12``
+   * - port 97 (af1e106: 102), ``sync_bit.sv:12``
      - a ring node no longer waits for a core access that started before a ring reset
      - see below
 

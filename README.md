@@ -7,31 +7,35 @@ queue in a 512-entry indirection table. The top (`rss_top`) sends each descripto
 flow-tracker banks, which deliver packets in sequence order per flow, stage early ones within a
 16-packet window and release them when the gap fills or on a timeout. It is implemented on ASAP7
 for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four partitions of
-25,438 logic cells and a top of 61,671 after routing (taps, fill and ties aside; clean run of
-63d1946), in a die of 405.888 x 202.944 um.
+25,824 logic cells after routing (taps, fill and ties aside; build of 4413172) and a top of
+39,946 synthesized cells, in a die of 405.888 x 202.944 um as the present flow builds it.
 
-![rss_top after routing, with fill (clean make signoff of 63d1946)](runs/rss_top_eighth_pass.png)
+![rss_top after placement (build of 4413172)](runs/rss_top_crossbar_place.png)
 
-Release 1.0 is commit 667b1cd (`doc/release.rst`). Both levels are signed off. A clean
-checkout of 63d1946 was built by `make signoff` in 4 h 18 min, from the RTL to GDS and views.
-The run exited 0 (`runs/clean_signoff_63d1946.rst`):
+**Neither level is signed off at the present commit.** Release 1.0 is commit 667b1cd
+(`doc/release.rst`), and 63d1946 was signed off at both levels (`runs/clean_signoff_63d1946.rst`).
+Since then two faults of the RTL were mended in af1e106: the crossbar's head-of-line blocking,
+which held the ports below 200 Gb/s after back-pressure when their oldest descriptors named one
+bank, and a short core reset that let a ring node's old acknowledge answer the host's next word.
 
-- `rss_port` read SIGNOFF PASS (29 checks).
-- `rss_top` read SIGNOFF PASS (30 checks), with the die-area goals in.
-- Every one of the project's own checks passed, and `make pending-check` passed.
+`make signoff` of 4413172 then built both levels with the mends from an empty build folder, the
+partition to its sign-off and the top to its detailed route (`runs/crossbar_ring_build.rst`):
 
-At the top:
+- `rss_port` passed every sign-off check but two: `goals`, since its die of 88.614 x 88.830 um
+  (7,871.6 um2) is over the locked 7,843 um2, and `record`, since `runs/signoff.csv` still held
+  the figures of 63d1946 (excepted endpoints 332 against 324). Setup +41.6 ps, hold +8.1 ps, and
+  every own check passed.
+- `rss_top` reached its detailed route. Global route read overflow 0, setup -10.0 ps after its
+  repair and hold +9.4 ps at FF. The detailed route kept 24 to 29 violations, mostly metal
+  spacing on M5, from its 4th to its 19th iteration and was stopped with the session, so the
+  top's repair stage, views, own checks and sign-off did not run on the mended design.
 
-- setup +12.2 ps on registers at SS (lock-up latches borrow, 0.0 ps);
-- hold +7.9 ps;
-- flat timing 0.0 / +4.0 ps;
-- `clk` 578.9 ps of insertion and 73.7 ps of skew, flat;
-- 92.2% of the clock trunk on M6-M7.
-
-The final DEF of each level is byte for byte that of the earlier clean run of 8537fb9
-(`runs/top_eighth_pass.rst`). That run passed every check of the design, but exited on two
-stale rows of `signoff/pending`. 63d1946 removed those rows and changes no input of the flow.
-The RTL is frozen at 10fc27e.
+The partition's core was sized from its netlist at 52% starting utilization, and the ring node's
+phase bits grew it, and the top's outline with it (406.656 x 203.328 um, 82,684 um2 against the
+locked 82,373 um2). From 10276d8 the partition builds the frozen core of RTL freeze again (84.24
+um square, 52.0% starting utilization), and the top's outline is 405.888 x 202.944 um again.
+That flow has been checked through the partition's placement and the top's floorplan, not yet
+through routing, so a clean `make signoff` of the present commit is the next step.
 
 ## Targets
 
@@ -40,23 +44,23 @@ rests on typical-only views with a 10% derate and is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS with the long-life derates | setup +33.7 ps, hold +4.6 ps (sign-off, extracted); flat +33.7 / +4.0 ps | sign-off and flat timing of rss_port, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
-| core clock, top | 1.0 GHz at SS | sign-off: setup +12.2 ps at SS on registers (lock-up latches borrow, 0.0 ps), hold +7.9 ps (TT; +9.9 ps at FF); flat timing setup 0.0 ps, hold +4.0 ps at FF (seventh pass: sign-off hold -4.9 ps, flat -33.2 / -11.7 ps) | sign-off and flat timing, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| core clock, partition | 1.0 GHz at SS with the long-life derates | setup +41.6 ps, hold +8.1 ps (sign-off, extracted); flat +41.6 / +8.1 ps | sign-off and flat timing of rss_port, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| core clock, top | 1.0 GHz at SS | global route after its repair: setup -10.0 ps, hold +9.4 ps at FF (estimates); not routed to the end (63d1946, before the mends: sign-off setup +12.2 ps, hold +7.9 ps) | sign-off and flat timing, build of 4413172 (`runs/crossbar_ring_build.rst`) |
 | latency, last tuple beat to descriptor | at most 18 cycles | 16 cycles; 15 for each of 64 frames sent alone after the sustained traffic | bench `latency`, bench `workload` |
-| minimum frames on every port | at least 200 Gb/s | 335 Gb/s accepted by the slowest port, `tready` high at 200 Gb/s on every port, 64 of 64 flows in order, each checked by the run | bench `workload` |
-| partition size | about 22,000 cells | 18,736 synthesized | sign-off of rss_port |
-| top size | about 38,000 own cells (corrected from the first estimate of 17,000) | 38,225 synthesized (35,448 without buffers and ties) | sign-off of rss_top |
-| partition starting utilization | 52% | 52.0% | floorplan check |
-| outline | 2:1, partitions in a row on the south edge | 405.888 x 202.944 um (82,372 um2), partitions 88.56 x 88.56 um, band 108.2 um | floorplan check, die-area goals |
-| SLVT share | at most 25% per level | 0.4% partition, 0.4% top | level figures, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
-| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 283.6 / 51.5 ps at SS; block `clk` 578.9 / 73.7 ps and `ring_clk` 469.1 / 43.4 ps, worst of SS and FF, flat | clock check and flat timing, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
-| port skew at the port registers | sign-off's bar (50 ps) | 17.2 ps at SS, 16.6 ps at FF, 0 of 287 port registers over | sign-off, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
-| clock transition | 45 ps | partition passes; top 29.9 ps at TT, 0 of 9,801 pins over | sign-off, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
-| data transition | 90 ps | partition passes; top 0 pins over at SS, TT and FF | sign-off, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
-| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 90.6%; top 92.2% of 20,212 um | trunk check, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
-| static IR drop | 1.5% per level | partition 0.45% VDD, 0.70% VSS; top 0.74% VDD, 0.89% VSS | sign-off's ir check, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
-| routing | no violation | partition 0; top 0 router violations after the detailed route and after the repair stage's route, lvs and drc clean | route summaries and sign-off, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
-| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (29 checks); rss_top SIGNOFF PASS (30 checks); every own check passes; `make signoff` exits 0 | sign-off, clean `make signoff` of 63d1946 (`runs/clean_signoff_63d1946.rst`) |
+| minimum frames on every port | at least 200 Gb/s | 200 Gb/s on every port, with four frames of one bank in a row on every port in step and one port late: the backlog is gone 1,172 cycles after a refusal of 1,000 cycles, and holds at 0 with a port 700 cycles late; 336 Gb/s on the slowest port offered back to back (332 Gb/s in the `workload` run's order); 64 of 64 flows in order | bench `skewed_spray`, bench `workload` |
+| partition size | about 22,000 cells | 18,766 synthesized | sign-off of rss_port |
+| top size | about 38,000 own cells (corrected from the first estimate of 17,000) | 39,946 synthesized (37,157 without buffers and ties) | sign-off of rss_top |
+| partition starting utilization | 52% | 52.0% in the build of 4413172, and 52.0% in the frozen core of 10276d8 (placement only) | floorplan check |
+| outline | 2:1, partitions in a row on the south edge | flow of 10276d8: 405.888 x 202.944 um (82,372.5 um2), partitions 88.56 x 88.56 um (floorplans only); build of 4413172: 406.656 x 203.328 um (82,684 um2), partitions 88.614 x 88.830 um, both over the die-area goals | floorplan check, die-area goals |
+| SLVT share | at most 25% per level | 0.0% partition (2 of 25,824 cells); top not measured on the mended design (0.4% on 63d1946) | level figures, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 284.7 / 52.2 ps at SS; block not measured on the mended design (63d1946: `clk` 578.9 / 73.7 ps, `ring_clk` 469.1 / 43.4 ps, flat) | clock check and flat timing, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| port skew at the port registers | sign-off's bar (50 ps) | partition 20.5 ps at SS, 0 of 525 over; top not measured on the mended design (63d1946: 17.2 ps) | sign-off, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| clock transition | 45 ps | partition 34.1 ps at TT, 0 of 2,671 pins over; top not measured on the mended design (63d1946: 29.9 ps) | sign-off, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| data transition | 90 ps | partition passes; top not measured on the mended design | sign-off, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 91.1% of 2,044.7 um; top not measured on the mended design (63d1946: 92.2%) | trunk check, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| static IR drop | 1.5% per level | partition 0.46% VDD, 0.69% VSS; top not measured on the mended design (63d1946: 0.74% VDD, 0.89% VSS) | sign-off's ir check, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| routing | no violation | partition 0, drc and lvs pass; top: the detailed route was stopped with 24 to 29 violations | route summaries and sign-off, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF FAIL on `goals` (die area) and `record` (27 checks pass); rss_top not run on the mended design | sign-off, build of 4413172 (`runs/crossbar_ring_build.rst`) |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
@@ -67,48 +71,49 @@ top and 7,843 um2 for the partition).
 ## What is closed and what is open
 
 Closed: the interface and specification, the reference model and its generated cases, the two
-Murphi models, the RTL of both levels (frozen), the self-checking bench (eleven runs, among them
-the replaced-flow outcome of review items M1 and M2, a context-retry merge case and a workload
-run that checks its own throughput, order and latency figures), coverage (100% of lines and
-99.5% of branches in the partition, 99.6% and 98.8% at the top on the present bench), mutants
-(28 of 30 and 17 of 20 control mutants in the partition, 27 of 30 and 18 of 20 at the top, each
-survivor read in `runs/verification.rst`), the constraints of both levels and modes, and both
-levels from synthesis to a signed-off GDS: a clean `make signoff` of 63d1946 exits 0 with SIGNOFF PASS
-at both levels. `make ci` passes on a clean clone.
+Murphi models, the RTL of both levels, the self-checking bench (twelve runs, among them the
+replaced-flow outcome of review items M1 and M2, a context-retry merge case, a workload run that
+checks its own throughput, order and latency figures, and `skewed_spray`, which checks the rate
+under the workload's worst bank order), coverage (100% of lines and 99.5% of branches in the
+partition, 99.6% and 98.8% at the top), mutants (28 of 30 and 17 of 20 control mutants in the
+partition, 27 of 30 and 18 of 20 at the top, each survivor read in `runs/verification.rst`), the
+constraints of both levels and modes, and the design review of the mends (`doc/design_review.rst`,
+X1 to X8). `make ci` passes on a clean clone of 0e09f9b.
 
 Open:
 
-- Global route of the clean runs read setup -10.2 ps, 0.2 ps outside the project's rule of
-  10 ps for starting a detailed route. A scratch session routed the global-routed database of
-  63d1946 afresh and put the worst paths at `scan_out[6]` (-3.5 ps) and two bank paths (-1.4 ps).
-  The detailed route went on and recovered it (+12.2 ps on registers after routing). The global
-  route stage itself was not changed.
-- The top's tree stage takes 40 to 45 minutes, most of it in the macro trim, which times the whole
+- Neither level is signed off at the present commit. The build of 4413172 missed the die-area
+  goals at both levels, and its `record` check read the figures of the earlier design. The
+  partition's figures are now recorded in `runs/signoff.csv` from that build; the top's are
+  still those of 63d1946.
+  The frozen outline of 10276d8 has not been built through routing.
+- The top's detailed route of the mended design did not end: it kept 24 to 29 violations,
+  mostly metal spacing on M5, and was stopped with the session. Its repair stage, views, own
+  checks and sign-off have not run on the mended design.
+- Global route at the top read setup -10.0 ps after its repair in the build of 4413172 (-10.2 ps
+  in the clean runs of 8537fb9 and 63d1946), at the edge of the project's rule of 10 ps for
+  starting a detailed route. The detailed route went on, as `make signoff` runs every stage.
+- The top's tree stage takes 33 to 45 minutes, most of it in the macro trim, which times the whole
   top once for each pair of buffer sizes it tries.
 - The stitch stage's scan-return repeaters are removed by the setup repairs at the clock stage
   and at global route. Marking them do-not-touch kept `global_connect` from their supply pins,
   so it was taken out. The repair stage mends the paths after routing.
 - The repair stage (`make eco`) routes only the nets it changes. The router read a routed level
   back with spacing violations at the tapered ends of the clock tree's rule nets, so those nets
-  route without their rule and get it back. In the clean runs of 8537fb9 and 63d1946 it routed 1,239
-  changed nets of the top clean at the first attempt, in 27.6 and 23.9 minutes
-  (`runs/eco_changed_nets.rst`, `runs/clean_signoff_63d1946.rst`). In the
-  seventh pass both of its routes at the top had stopped on DRT-1231 at pins of nets that kept
-  their wires. From 8537fb9 it repeats the route up to four times, clearing each such net with
-  every net on that pin's instance, before it routes the whole level again. Those retries have
-  not yet been exercised on a route that stops, and the cause of the stops is not settled.
+  route without their rule and get it back. Its retries after a route that stops on DRT-1231
+  (from 8537fb9) have not yet been exercised, and the cause of such stops in the seventh pass is
+  not settled.
 - Review items M1 and M2: the outcome is the specified one and the bench checks it, but a
   two-way table cannot tell a replaced flow from a new one.
-- In sign-off's `rtl` check, 24 of 33,250 compare points (bits 64 and 65 of the banks' ca_data, cb_data
-  and ctx_data) rest on 20,000 random cycles and not on a proof; the check passes with a note
-  that says so.
+- In sign-off's `rtl` check, 24 of 33,250 compare points (bits 64 and 65 of the banks' ca_data,
+  cb_data and ctx_data) rest on 20,000 random cycles and not on a proof; the check passes with a
+  note that says so.
 
 `signoff/pending` lists every known miss with its figure, and `make pending-check` holds the
 own checks' verdicts to it.
 
-RTL freeze: the RTL last changed at 10fc27e. The first full pass called for no RTL change, so
-the RTL is frozen there; a later change needs a reason from a report, a review or a failing
-test.
+RTL freeze: the RTL was frozen at 10fc27e and changed since only at af1e106, for the two mends
+above. A later change needs a reason from a report, a review or a failing test.
 
 ## Tools
 
