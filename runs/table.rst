@@ -386,6 +386,6 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      -
      -
      -
-     - 24 to 29 violations from the 4th to the 19th iteration, mostly M5 spacing
+     - 24 to 29 violations from the 4th to the 29th iteration, mostly M5 spacing
      -
      - Build of the crossbar slots and the ring handshake's phase

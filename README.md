@@ -27,7 +27,7 @@ partition to its sign-off and the top to its detailed route (`runs/crossbar_ring
   every own check passed.
 - `rss_top` reached its detailed route. Global route read overflow 0, setup -10.0 ps after its
   repair and hold +9.4 ps at FF. The detailed route kept 24 to 29 violations, mostly metal
-  spacing on M5, from its 4th to its 19th iteration and was stopped with the session, so the
+  spacing on M5, from its 4th to its 29th iteration and was stopped with the session, so the
   top's repair stage, views, own checks and sign-off did not run on the mended design.
 
 The partition's core was sized from its netlist at 52% starting utilization, and the ring node's
