@@ -168,7 +168,7 @@ optimization iteration, then stayed between 24 and 29, mostly metal spacing on M
    eolKeepOut           0      3      0
 
 It had reached its 29th iteration after 2 h 32 min (the route of 63d1946 ended clean after
-78.7 min) when the session's time ran out, and it was stopped. Where the violations lie was not
+78.7 min) when the time for this build ran out, and it was stopped. Where the violations lie was not
 read, since the router writes its violation report only at the end. The placement picture
 (``rss_top_crossbar_place.png``, from this build's placed database) shows the logic between
 partitions 1 and 2, where the landing slots join the banks' input logic, denser than in the

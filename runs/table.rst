@@ -381,7 +381,7 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - Build of the crossbar slots and the ring handshake's phase
    * - build of 4413172, top, detailed route
      - rss_top
-     - detailed route, not finished (stopped with the session)
+     - detailed route, not finished (stopped before it ended)
      -
      -
      -

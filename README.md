@@ -27,7 +27,7 @@ partition to its sign-off and the top to its detailed route (`runs/crossbar_ring
   every own check passed.
 - `rss_top` reached its detailed route. Global route read overflow 0, setup -10.0 ps after its
   repair and hold +9.4 ps at FF. The detailed route kept 24 to 29 violations, mostly metal
-  spacing on M5, from its 4th to its 29th iteration and was stopped with the session, so the
+  spacing on M5, from its 4th to its 29th iteration and was stopped before it ended, so the
   top's repair stage, views, own checks and sign-off did not run on the mended design.
 
 The partition's core was sized from its netlist at 52% starting utilization, and the ring node's
@@ -78,17 +78,17 @@ under the workload's worst bank order), coverage (100% of lines and 99.5% of bra
 partition, 99.6% and 98.8% at the top), mutants (28 of 30 and 17 of 20 control mutants in the
 partition, 27 of 30 and 18 of 20 at the top, each survivor read in `runs/verification.rst`), the
 constraints of both levels and modes, and the design review of the mends (`doc/design_review.rst`,
-X1 to X8). `make ci` passes on a clean clone of 0e09f9b.
+X1 to X8). `make ci` passes on a clean clone of d7cdb42.
 
 Open:
 
-- Neither level is signed off at the present commit. The build of 4413172 missed the die-area
-  goals at both levels, and its `record` check read the figures of the earlier design. The
+- Neither level is signed off at the present commit. The outlines of the build of 4413172 were
+  over the die-area goals at both levels, and its `record` check read the figures of the earlier design. The
   partition's figures are now recorded in `runs/signoff.csv` from that build; the top's are
   still those of 63d1946.
   The frozen outline of 10276d8 has not been built through routing.
 - The top's detailed route of the mended design did not end: it kept 24 to 29 violations,
-  mostly metal spacing on M5, and was stopped with the session. Its repair stage, views, own
+  mostly metal spacing on M5, and was stopped before it ended. Its repair stage, views, own
   checks and sign-off have not run on the mended design.
 - Global route at the top read setup -10.0 ps after its repair in the build of 4413172 (-10.2 ps
   in the clean runs of 8537fb9 and 63d1946), at the edge of the project's rule of 10 ps for
