@@ -68,7 +68,7 @@ $(BUILD)/2_floorplan.odb: $(HASH)/2_floorplan
 	$(call run,2_floorplan,$(RUN_OPENROAD) flow/floorplan.tcl)
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(HASH)/3_pdn: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_LOAD) FORCE
+$(HASH)/3_pdn: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/north_pins.tcl $(FLOW_LOAD) FORCE
 	$(stamp)
 $(BUILD)/3_pdn.odb: $(HASH)/3_pdn
 	$(call run,3_pdn,$(RUN_OPENROAD) flow/pdn.tcl)
@@ -230,7 +230,7 @@ $(BUILD)/6_2_groute.odb: $(HASH)/6_2_groute
 	$(call run,6_2_groute,ROUTE_STEP=global $(RUN_OPENROAD) flow/route.tcl)
 route-global: $(BUILD)/6_2_groute.odb
 
-$(HASH)/6_2_route: $(BUILD)/6_2_groute.odb flow/route.tcl flow/summary.tcl $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
+$(HASH)/6_2_route: $(BUILD)/6_2_groute.odb flow/route.tcl flow/summary.tcl flow/trunk_guides.tcl $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
 	$(stamp)
 $(BUILD)/6_2_route.odb: $(HASH)/6_2_route
 	$(call run,6_2_route,ROUTE_STEP=detail $(RUN_OPENROAD) flow/route.tcl)
@@ -238,7 +238,8 @@ route: $(BUILD)/6_2_route.odb
 
 # Repair on the routed level's extraction and a new detailed route. The extraction runs in a
 # session of its own, since it rewrites the wires of the database it reads.
-$(HASH)/6_3_eco: $(BUILD)/6_2_route.odb flow/eco.tcl flow/summary.tcl flow/clock_leaf.tcl $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
+$(HASH)/6_3_eco: $(BUILD)/6_2_route.odb flow/eco.tcl flow/summary.tcl flow/clock_leaf.tcl flow/trunk_guides.tcl \
+  $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
 	$(stamp)
 $(BUILD)/6_3_eco.odb: $(HASH)/6_3_eco
 	$(call run,6_3_eco_extract,ECO_STEP=extract $(RUN_OPENROAD) flow/eco.tcl)

@@ -3,6 +3,7 @@ set threads [sta::thread_count]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] summary.tcl]
 source [file join [file dirname [info script]] clock_leaf.tcl]
+source [file join [file dirname [info script]] trunk_guides.tcl]
 set_thread_count $threads
 
 file mkdir $build_dir/reports
@@ -182,6 +183,10 @@ lappend summary [format "%-36s %d" cells_resized $resized]
 lappend summary [format "%-36s %d" cells_moved $moved]
 lappend summary [format "%-36s %d" cells_removed [dict size $before]]
 global_route -end_incremental -congestion_report_file $report.congestion.rpt -verbose
+# The clock trunk's long guides below the clock layers go up to them, for the nets routed again
+lassign [lift_trunk_guides $clock_layers($level)] lifted_nets lifted_guides lifted_um
+lappend summary [format "%-36s %d guides, %.1f um, on %d nets" trunk_guides_lifted $lifted_guides $lifted_um \
+  $lifted_nets]
 
 # Wires go only on the nets whose pins changed, or whose cells were added, resized or moved
 proc routable {net} {

@@ -1,5 +1,6 @@
 # Power grid
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] north_pins.tcl]
 
 load_checkpoint 2_floorplan
 
@@ -73,6 +74,9 @@ if {$level eq "rss_top"} {
 # The strip under the partitions gets no core M5 straps. Each partition's south pins are reached
 # only on M5 from straight below, so a strap under a pin column shorts that signal, and the gaps
 # between the columns are too narrow for a core strap.
+# Above each partition the core's M5 straps stop at its halo. Ended at the partition's edge,
+# a strap stood 0.19 um above any north pin in its column, with no room to leave the pin: the
+# top's detailed route then kept 18 to 24 M5 spacing violations at such pins and never ended.
 set strip_blockages {}
 if {$level eq "rss_top"} {
   set m5 [$tech findLayer M5]
@@ -81,6 +85,8 @@ if {$level eq "rss_top"} {
     set box [$inst getBBox]
     lappend strip_blockages [odb::dbObstruction_create $block $m5 \
       [expr {[$box xMin] - $halo}] [[$block getDieArea] yMin] [expr {[$box xMax] + $halo}] [$box yMin]]
+    lappend strip_blockages [odb::dbObstruction_create $block $m5 \
+      [expr {[$box xMin] - $halo}] [$box yMax] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
 
@@ -309,6 +315,10 @@ if {$level eq "rss_top"} {
   puts "Halo edge strap pairs: [llength $edge_straps]"
 
   puts "Strip stubs: [expr {[llength $stubs] / 2}], M7 drops: [expr {[llength $drops] / 4}], M3 patches: $patches"
+}
+
+if {$level eq "rss_top"} {
+  check_north_pins $macro_keepout
 }
 
 # Every supply pin on its net, and each net one connected grid

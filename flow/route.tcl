@@ -2,6 +2,7 @@
 # and fill (ROUTE_STEP=detail), each from its own checkpoint
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] summary.tcl]
+source [file join [file dirname [info script]] trunk_guides.tcl]
 
 set step $::env(ROUTE_STEP)
 load_checkpoint [dict get {global 6_1_cts detail 6_2_groute} $step]
@@ -89,6 +90,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer($level) \
   -clock [join $clock_layers($level) -]
 # The kit has no antenna rules and no diode cell, so the repair finds nothing to do here
 repair_antennas
+
+# The clock trunk's long guides below the clock layers go up to them
+lassign [lift_trunk_guides $clock_layers($level)] lifted_nets lifted_guides lifted_um
+lappend summary [format "%-36s %d guides, %.1f um, on %d nets" trunk_guides_lifted $lifted_guides $lifted_um \
+  $lifted_nets]
 
 set_thread_count $route_thread_count
 tee -file $report.route.log [list detailed_route -output_drc $report.drc.rpt -output_maze $report.maze.log -verbose 1]

@@ -13,53 +13,12 @@ if {[info exists ::env(TRUNK_LAYERS)]} {
 }
 set limit $::longlife::clock_layer_share
 
-# Clock network: nets from the clock ports through buffers, inverters and clock gates. A net is
-# a leaf when it reaches a flop, a latch or a memory; a partition's clock pin is no leaf, since
-# the partition's own tree continues below it.
-proc is_sink {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    return [expr {[$master getName] ne "rss_port"}]
-  }
-  return [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]
-}
-
-set trunk {}
-set leaves 0
-set queue {}
-foreach port {clk ring_clk} {
-  lappend queue [[$block findBTerm $port] getNet]
-}
-set seen [dict create]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[dict exists $seen $net]} {
-    continue
-  }
-  dict set seen $net 1
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[is_sink $inst]} {
-      set leaf 1
-    } elseif {[regexp {^(BUF|INV|ICG)} $name]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  if {$leaf} {
-    incr leaves
-  } else {
-    lappend trunk $net
-  }
-}
+# Clock network and its trunk, defined once with the flow's trunk guides: nets from the clock
+# ports through buffers, inverters and clock gates; a net is a leaf when it reaches a flop, a
+# latch or a memory, and a partition's clock pin is no leaf, since its own tree continues below
+source [file join [file dirname [info script]] trunk_guides.tcl]
+set trunk [clock_trunk_nets]
+set leaves $::clock_leaf_nets
 
 # Routed length of a net by layer, from its wire's paths
 proc layer_lengths {net} {
