@@ -389,3 +389,13 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - 24 to 29 violations from the 4th to the 29th iteration, mostly M5 spacing
      -
      - Build of the crossbar slots and the ring handshake's phase
+   * - clean build of 20a1394, partition
+     - rss_port
+     - GDS, views, sign-off (PASS); trunk check missed (88.6%)
+     - +34.9; flat +34.8
+     - 0
+     - +7.9 (sign-off, FF); flat +7.9
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 3,473
+     - Clean build of 20a1394

@@ -7,35 +7,28 @@ queue in a 512-entry indirection table. The top (`rss_top`) sends each descripto
 flow-tracker banks, which deliver packets in sequence order per flow, stage early ones within a
 16-packet window and release them when the gap fills or on a timeout. It is implemented on ASAP7
 for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four partitions of
-25,824 logic cells after routing (taps, fill and ties aside; build of 4413172) and a top of
-39,946 synthesized cells, in a die of 405.888 x 202.944 um as the present flow builds it.
+25,474 logic cells after routing (taps, fill and ties aside; build of 20a1394) and a top of
+39,946 synthesized cells, in a die of 405.888 x 202.944 um.
 
 ![rss_top after placement (build of 4413172)](runs/rss_top_crossbar_place.png)
 
-**Neither level is signed off at the present commit.** Release 1.0 is commit 667b1cd
-(`doc/release.rst`), and 63d1946 was signed off at both levels (`runs/clean_signoff_63d1946.rst`).
-Since then two faults of the RTL were mended in af1e106: the crossbar's head-of-line blocking,
-which held the ports below 200 Gb/s after back-pressure when their oldest descriptors named one
-bank, and a short core reset that let a ring node's old acknowledge answer the host's next word.
+**The partition reads SIGNOFF PASS at 20a1394, with one own check missed; the top is not signed
+off at the present commit.**
+Release 1.0 is commit 667b1cd (`doc/release.rst`), and 63d1946 was signed off at both levels
+(`runs/clean_signoff_63d1946.rst`). Since then two faults of the RTL were mended in af1e106: the
+crossbar's head-of-line blocking, which held the ports below 200 Gb/s after back-pressure when
+their oldest descriptors named one bank, and a short core reset that let a ring node's old
+acknowledge answer the host's next word.
 
-`make signoff` of 4413172 then built both levels with the mends from an empty build folder, the
-partition to its sign-off and the top to its detailed route (`runs/crossbar_ring_build.rst`):
+`make signoff` of 20a1394 in a clean clone from an empty build folder
+(`runs/clean_signoff_20a1394.rst`):
 
-- `rss_port` passed every sign-off check but two: `goals`, since its die of 88.614 x 88.830 um
-  (7,871.6 um2) is over the locked 7,843 um2, and `record`, since `runs/signoff.csv` still held
-  the figures of 63d1946 (excepted endpoints 332 against 324). Setup +41.6 ps, hold +8.1 ps, and
-  every own check passed.
-- `rss_top` reached its detailed route. Global route read overflow 0, setup -10.0 ps after its
-  repair and hold +9.4 ps at FF. The detailed route kept 24 to 29 violations, mostly metal
-  spacing on M5, from its 4th to its 29th iteration and was stopped before it ended, so the
-  top's repair stage, views, own checks and sign-off did not run on the mended design.
-
-The partition's core was sized from its netlist at 52% starting utilization, and the ring node's
-phase bits grew it, and the top's outline with it (406.656 x 203.328 um, 82,684 um2 against the
-locked 82,373 um2). From 10276d8 the partition builds the frozen core of RTL freeze again (84.24
-um square, 52.0% starting utilization), and the top's outline is 405.888 x 202.944 um again.
-That flow has been checked through the partition's placement and the top's floorplan, not yet
-through routing, so a clean `make signoff` of the present commit is the next step.
+- `rss_port`: SIGNOFF PASS (29 checks passed, 5 not applicable) on the frozen outline
+  (7,842.9 um2 against the locked 7,843). Setup +34.9 ps, hold +7.9 ps. Every own check passes
+  but the clock trunk's share: 88.6% on M5 and M6 against the requirement's 90%, an open item.
+- `rss_top`: the build of 20a1394 had not reached sign-off when this README was written. Its
+  power grid now keeps the M5 straps out of the halo above the partitions' north pins, which
+  were the cause of the stuck detailed route of 4413172 (`runs/crossbar_ring_build.rst`).
 
 ## Targets
 
@@ -44,23 +37,23 @@ rests on typical-only views with a 10% derate and is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS with the long-life derates | setup +41.6 ps, hold +8.1 ps (sign-off, extracted); flat +41.6 / +8.1 ps | sign-off and flat timing of rss_port, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| core clock, partition | 1.0 GHz at SS with the long-life derates | setup +34.9 ps, hold +7.9 ps (sign-off, extracted); flat +34.8 / +7.9 ps | sign-off and flat timing of rss_port, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
 | core clock, top | 1.0 GHz at SS | global route after its repair: setup -10.0 ps, hold +9.4 ps at FF (estimates); not routed to the end (63d1946, before the mends: sign-off setup +12.2 ps, hold +7.9 ps) | sign-off and flat timing, build of 4413172 (`runs/crossbar_ring_build.rst`) |
 | latency, last tuple beat to descriptor | at most 18 cycles | 16 cycles; 15 for each of 64 frames sent alone after the sustained traffic | bench `latency`, bench `workload` |
 | minimum frames on every port | at least 200 Gb/s | 200 Gb/s on every port, with four frames of one bank in a row on every port in step and one port late: the backlog is gone 1,172 cycles after a refusal of 1,000 cycles, and holds at 0 with a port 700 cycles late; 336 Gb/s on the slowest port offered back to back (332 Gb/s in the `workload` run's order); 64 of 64 flows in order | bench `skewed_spray`, bench `workload` |
 | partition size | about 22,000 cells | 18,766 synthesized | sign-off of rss_port |
 | top size | about 38,000 own cells (corrected from the first estimate of 17,000) | 39,946 synthesized (37,157 without buffers and ties) | sign-off of rss_top |
-| partition starting utilization | 52% | 52.0% in the build of 4413172, and 52.0% in the frozen core of 10276d8 (placement only) | floorplan check |
-| outline | 2:1, partitions in a row on the south edge | flow of 10276d8: 405.888 x 202.944 um (82,372.5 um2), partitions 88.56 x 88.56 um (floorplans only); build of 4413172: 406.656 x 203.328 um (82,684 um2), partitions 88.614 x 88.830 um, both over the die-area goals | floorplan check, die-area goals |
-| SLVT share | at most 25% per level | 0.0% partition (2 of 25,824 cells); top not measured on the mended design (0.4% on 63d1946) | level figures, build of 4413172 (`runs/crossbar_ring_build.rst`) |
-| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 284.7 / 52.2 ps at SS; block not measured on the mended design (63d1946: `clk` 578.9 / 73.7 ps, `ring_clk` 469.1 / 43.4 ps, flat) | clock check and flat timing, build of 4413172 (`runs/crossbar_ring_build.rst`) |
-| port skew at the port registers | sign-off's bar (50 ps) | partition 20.5 ps at SS, 0 of 525 over; top not measured on the mended design (63d1946: 17.2 ps) | sign-off, build of 4413172 (`runs/crossbar_ring_build.rst`) |
-| clock transition | 45 ps | partition 34.1 ps at TT, 0 of 2,671 pins over; top not measured on the mended design (63d1946: 29.9 ps) | sign-off, build of 4413172 (`runs/crossbar_ring_build.rst`) |
-| data transition | 90 ps | partition passes; top not measured on the mended design | sign-off, build of 4413172 (`runs/crossbar_ring_build.rst`) |
-| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 91.1% of 2,044.7 um; top not measured on the mended design (63d1946: 92.2%) | trunk check, build of 4413172 (`runs/crossbar_ring_build.rst`) |
-| static IR drop | 1.5% per level | partition 0.46% VDD, 0.69% VSS; top not measured on the mended design (63d1946: 0.74% VDD, 0.89% VSS) | sign-off's ir check, build of 4413172 (`runs/crossbar_ring_build.rst`) |
-| routing | no violation | partition 0, drc and lvs pass; top: the detailed route was stopped with 24 to 29 violations | route summaries and sign-off, build of 4413172 (`runs/crossbar_ring_build.rst`) |
-| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF FAIL on `goals` (die area) and `record` (27 checks pass); rss_top not run on the mended design | sign-off, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| partition starting utilization | 52% | 52.0% in the frozen 84.24 um core | floorplan check, build of 20a1394 |
+| outline | 2:1, partitions in a row on the south edge | 405.888 x 202.944 um (82,372.5 um2, goal at most 82,373), partitions 88.56 x 88.56 um (7,842.9 um2, goal at most 7,843, passing) | floorplan check and die-area goals, build of 20a1394 |
+| SLVT share | at most 25% per level | 0.4% partition (100 of 25,474 cells); top not yet measured on the mended design (0.4% on 63d1946) | level figures, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 283.9 / 51.7 ps at SS; block not yet measured on the mended design (63d1946: `clk` 578.9 / 73.7 ps, `ring_clk` 469.1 / 43.4 ps, flat) | clock check and flat timing, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| port skew at the port registers | sign-off's bar (50 ps) | partition 18.0 ps at SS, 0 of 525 over; top not yet measured on the mended design (63d1946: 17.2 ps) | sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| clock transition | 45 ps | partition 29.4 ps at TT, 0 of 2,671 pins over; top not yet measured on the mended design (63d1946: 29.9 ps) | sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| data transition | 90 ps | partition 67.7 ps at SS, 0 pins over; top not yet measured on the mended design | sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 88.6% of 1,957.0 um, **missed** (open, `signoff/pending`); top not yet measured on the mended design (63d1946: 92.2%) | trunk check, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| static IR drop | 1.5% per level | partition 0.45% VDD, 0.69% VSS; top not yet measured on the mended design (63d1946: 0.74% VDD, 0.89% VSS) | sign-off's ir check, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| routing | no violation | partition 0, drc and lvs pass; top not yet routed with the flow of 20a1394 (the route of 4413172 was stopped with 24 to 29 violations, `runs/crossbar_ring_build.rst`) | route summaries and sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (29 passed, 5 not applicable); rss_top not yet run on the mended design | sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
@@ -78,18 +71,17 @@ under the workload's worst bank order), coverage (100% of lines and 99.5% of bra
 partition, 99.6% and 98.8% at the top), mutants (28 of 30 and 17 of 20 control mutants in the
 partition, 27 of 30 and 18 of 20 at the top, each survivor read in `runs/verification.rst`), the
 constraints of both levels and modes, and the design review of the mends (`doc/design_review.rst`,
-X1 to X8). `make ci` passes on a clean clone of d7cdb42.
+X1 to X8). `make ci` passes on a clean clone of 7ae5e7b.
 
 Open:
 
-- Neither level is signed off at the present commit. The outlines of the build of 4413172 were
-  over the die-area goals at both levels, and its `record` check read the figures of the earlier design. The
-  partition's figures are now recorded in `runs/signoff.csv` from that build; the top's are
-  still those of 63d1946.
-  The frozen outline of 10276d8 has not been built through routing.
-- The top's detailed route of the mended design did not end: it kept 24 to 29 violations,
-  mostly metal spacing on M5, and was stopped before it ended. Its repair stage, views, own
-  checks and sign-off have not run on the mended design.
+- The top is not signed off on the mended design. Its build with the flow of 20a1394 had not
+  reached sign-off when this README was written, and `runs/signoff.csv` still holds the top's
+  figures of 63d1946, so its `record` check needs a run with `--record` on that build.
+- The partition's clock trunk lies 88.6% on M5 and M6, against the requirement's 90%
+  (`signoff/pending`, `trunk-share-rss_port`). Lifting the trunk's guides to the clock layers
+  raised a scratch route from 87.7% to 89.3%; the repair stage's reroute of the ring clock's
+  root net lost 0.7 points. Two further trials are in `runs/clean_signoff_20a1394.rst`.
 - Global route at the top read setup -10.0 ps after its repair in the build of 4413172 (-10.2 ps
   in the clean runs of 8537fb9 and 63d1946), at the edge of the project's rule of 10 ps for
   starting a detailed route. The detailed route went on, as `make signoff` runs every stage.
