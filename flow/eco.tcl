@@ -136,7 +136,21 @@ set_case_analysis 0 [get_ports scan_en]
 # Setup is repaired with 10 ps in hand, which the reroute may take back. Buffers stay, since the
 # incremental global router stops on two merged nets whose guides it does not hold (GRT-0703).
 set eco_setup_margin_ps 10
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal
+# The resizer builds a buffered net's tree from the incremental global routes, and stops
+# (RSZ-0074) on a net whose driver and a load share one gcell: at the top of 20a1394, an output
+# register, its slew buffer and its wire buffer. The repair then runs again without buffering
+# and cloning, and the summary says so.
+set setup_moves all
+if {[catch {repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "eco: setup repair stopped ($message); again without buffering and cloning"
+  set setup_moves "no buffering or cloning, after RSZ-0074"
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_buffer_removal \
+    -skip_buffering -skip_gate_cloning
+}
+lappend summary [format "%-36s %s" setup_repair_moves $setup_moves]
 repair_hold
 unset_dont_use $eco_small_buffers
 lappend summary {*}[slack_lines repaired]
