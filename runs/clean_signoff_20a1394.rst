@@ -118,3 +118,72 @@ on them. The sign-off command read SIGNOFF PASS (29 checks passed, 5 not applica
 
 Its record check passed all 21 items against ``runs/signoff.csv`` as recorded from the build
 of 4413172.
+
+Top
+---
+
+The top was floorplanned, gridded and placed at 9d18d3c's floorplan with the grid of 20a1394
+(north-pin check: 0 of 540 pins), and went on from its stitch stage once the partition's views
+of 20a1394 were written. Placement picture: ``rss_top_20a1394_place.png`` (placement setup
++3.1 ps, cell area 7,926.6 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure at SS
+     - build of 4413172
+     - this build
+   * - tree stage / clock stage / global route (min)
+     - 33.0 / 5.4 / 24.7
+     - 26.9 / 5.2 / 25.9
+   * - setup WNS / TNS after the clock stage
+     - -85.3 ps
+     - -65.3 / -139.3 ps
+   * - global route overflow, before and after its repair
+     - 0, 0
+     - 0, 0
+   * - setup WNS / TNS after global route's repair (estimate)
+     - -10.0 / -13.5 ps
+     - -1.0 / -1.7 ps
+   * - hold WNS at FF after global route's repair (estimate)
+     - +9.4 ps
+     - +9.7 ps
+   * - trunk guides lifted before the detailed route
+     -
+     - 103 guides, 167.0 um, on 45 nets
+   * - detailed route
+     - stopped in its 29th iteration at 25 violations
+     - 0 violations after its 6th iteration, 79.9 min (84.7 for the stage), peak 29.5 GB
+
+The router's counts after iterations 0 to 6 were 15,912, 2,289, 1,552, 20, 1, 1 and 0.
+
+The repair stage then stopped in its first setup pass:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'qm0_desc_q\[36\]/QN' and net '_04710_' at grid (78375, 180405): found route to 1 pins, expected 2
+   Error: eco.tcl, 139 RSZ-0074
+
+The net joins the output register ``qm0_desc_q[36]``, a slew buffer in the register's own gcell
+and a wire buffer in the next; its guides on M1 to M3 cover all three. The pass had 8 endpoints
+below its 10 ps margin, led by ``scan_lockup6_u_port0/D``. From 6ff3f04 the stage repairs setup
+again without buffering and cloning after RSZ-0074, and stops on any other error. That
+fallback has not yet run on this layout.
+
+So the top has no final database. ``make signoff`` ran the top's own checks and sign-off on
+what there was: the own checks could not run (each read FAIL, not run), and the sign-off read
+SIGNOFF FAIL with lock, size, design, bench, coverage and mutants passing and every layout check
+failing for want of its files. Its ``record`` check also found that ``runs/signoff.csv`` holds
+no top figure of the ``skewed_spray`` run and top figures of 63d1946 that a run with
+``--record`` on this build will have to renew.
+
+``make signoff`` took 10,995 s (3 h 3 min) from the restart at 20a1394.
+
+What was not run
+----------------
+
+- The top's repair stage with the fallback of 6ff3f04, and everything after it: the swap, final
+  timing, GDS and views, the own checks of the top, flat timing across the levels, the top's
+  sign-off and its ``--record`` run.
+- A trunk fix that reaches 90% on the partition.

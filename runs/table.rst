@@ -399,3 +399,23 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - 0 router violations, drc and lvs pass
      - 3,473
      - Clean build of 20a1394
+   * - clean build of 20a1394, top, global route after its repair
+     - rss_top
+     - global route
+     - -1.0 (estimate)
+     - -2
+     - +9.7 (FF, estimate)
+     - 0
+     -
+     - 7,927 (placement)
+     - Clean build of 20a1394
+   * - clean build of 20a1394, top, detailed route and repair stage
+     - rss_top
+     - detailed route (0 violations); repair stage stopped on RSZ-0074
+     -
+     -
+     -
+     -
+     - 0 router violations after the 6th iteration
+     -
+     - Clean build of 20a1394

@@ -10,7 +10,7 @@ for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four 
 25,474 logic cells after routing (taps, fill and ties aside; build of 20a1394) and a top of
 39,946 synthesized cells, in a die of 405.888 x 202.944 um.
 
-![rss_top after placement (build of 4413172)](runs/rss_top_crossbar_place.png)
+![rss_top after placement (build of 20a1394)](runs/rss_top_20a1394_place.png)
 
 **The partition reads SIGNOFF PASS at 20a1394, with one own check missed; the top is not signed
 off at the present commit.**
@@ -20,15 +20,18 @@ crossbar's head-of-line blocking, which held the ports below 200 Gb/s after back
 their oldest descriptors named one bank, and a short core reset that let a ring node's old
 acknowledge answer the host's next word.
 
-`make signoff` of 20a1394 in a clean clone from an empty build folder
-(`runs/clean_signoff_20a1394.rst`):
+`make signoff` in a clean clone, from an empty build folder at 9d18d3c and again at 20a1394 in
+the same folder (`runs/clean_signoff_20a1394.rst`):
 
 - `rss_port`: SIGNOFF PASS (29 checks passed, 5 not applicable) on the frozen outline
   (7,842.9 um2 against the locked 7,843). Setup +34.9 ps, hold +7.9 ps. Every own check passes
   but the clock trunk's share: 88.6% on M5 and M6 against the requirement's 90%, an open item.
-- `rss_top`: the build of 20a1394 had not reached sign-off when this README was written. Its
+- `rss_top`: the detailed route ended with 0 violations after 6 iterations (79.9 min). The
   power grid now keeps the M5 straps out of the halo above the partitions' north pins, which
-  were the cause of the stuck detailed route of 4413172 (`runs/crossbar_ring_build.rst`).
+  were the cause of the stuck route of 4413172. Global route read overflow 0, setup -1.0 ps
+  after its repair and hold +9.7 ps at FF. The repair stage then stopped on a resizer error
+  (RSZ-0074); 6ff3f04 repairs setup again without buffering after it, which has not yet run.
+  So the top has no final database, and its own checks and sign-off did not judge a layout.
 
 ## Targets
 
@@ -38,7 +41,7 @@ rests on typical-only views with a 10% derate and is an estimate.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS with the long-life derates | setup +34.9 ps, hold +7.9 ps (sign-off, extracted); flat +34.8 / +7.9 ps | sign-off and flat timing of rss_port, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
-| core clock, top | 1.0 GHz at SS | global route after its repair: setup -10.0 ps, hold +9.4 ps at FF (estimates); not routed to the end (63d1946, before the mends: sign-off setup +12.2 ps, hold +7.9 ps) | sign-off and flat timing, build of 4413172 (`runs/crossbar_ring_build.rst`) |
+| core clock, top | 1.0 GHz at SS | global route after its repair: setup -1.0 ps, hold +9.7 ps at FF (estimates); routed with 0 violations, repair stage stopped (63d1946, before the mends: sign-off setup +12.2 ps, hold +7.9 ps) | build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
 | latency, last tuple beat to descriptor | at most 18 cycles | 16 cycles; 15 for each of 64 frames sent alone after the sustained traffic | bench `latency`, bench `workload` |
 | minimum frames on every port | at least 200 Gb/s | 200 Gb/s on every port, with four frames of one bank in a row on every port in step and one port late: the backlog is gone 1,172 cycles after a refusal of 1,000 cycles, and holds at 0 with a port 700 cycles late; 336 Gb/s on the slowest port offered back to back (332 Gb/s in the `workload` run's order); 64 of 64 flows in order | bench `skewed_spray`, bench `workload` |
 | partition size | about 22,000 cells | 18,766 synthesized | sign-off of rss_port |
@@ -52,8 +55,8 @@ rests on typical-only views with a 10% derate and is an estimate.
 | data transition | 90 ps | partition 67.7 ps at SS, 0 pins over; top not yet measured on the mended design | sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
 | clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 88.6% of 1,957.0 um, **missed** (open, `signoff/pending`); top not yet measured on the mended design (63d1946: 92.2%) | trunk check, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
 | static IR drop | 1.5% per level | partition 0.45% VDD, 0.69% VSS; top not yet measured on the mended design (63d1946: 0.74% VDD, 0.89% VSS) | sign-off's ir check, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
-| routing | no violation | partition 0, drc and lvs pass; top not yet routed with the flow of 20a1394 (the route of 4413172 was stopped with 24 to 29 violations, `runs/crossbar_ring_build.rst`) | route summaries and sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
-| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (29 passed, 5 not applicable); rss_top not yet run on the mended design | sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| routing | no violation | partition 0, drc and lvs pass; top: detailed route 0 violations (the route of 4413172 was stopped with 24 to 29 violations, `runs/crossbar_ring_build.rst`); drc and lvs not yet run | route summaries and sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (29 passed, 5 not applicable); rss_top SIGNOFF FAIL: no final database, as the repair stage stopped | sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
@@ -71,20 +74,21 @@ under the workload's worst bank order), coverage (100% of lines and 99.5% of bra
 partition, 99.6% and 98.8% at the top), mutants (28 of 30 and 17 of 20 control mutants in the
 partition, 27 of 30 and 18 of 20 at the top, each survivor read in `runs/verification.rst`), the
 constraints of both levels and modes, and the design review of the mends (`doc/design_review.rst`,
-X1 to X8). `make ci` passes on a clean clone of 7ae5e7b.
+X1 to X8). `make ci` passes on a clean clone of 7ae5e7b (the flow changes after it are in stages that CI does not run).
 
 Open:
 
-- The top is not signed off on the mended design. Its build with the flow of 20a1394 had not
-  reached sign-off when this README was written, and `runs/signoff.csv` still holds the top's
-  figures of 63d1946, so its `record` check needs a run with `--record` on that build.
+- The top is not signed off on the mended design. Its repair stage stopped on RSZ-0074 in the
+  build of 20a1394, and its fallback (6ff3f04) has not run, so the swap, final timing, GDS,
+  views, own checks, flat timing and sign-off of the top are still to run on that routed
+  database. `runs/signoff.csv` still holds the top's figures of 63d1946 and none of the
+  `skewed_spray` run, so its `record` check needs a run with `--record` on the finished build.
 - The partition's clock trunk lies 88.6% on M5 and M6, against the requirement's 90%
   (`signoff/pending`, `trunk-share-rss_port`). Lifting the trunk's guides to the clock layers
   raised a scratch route from 87.7% to 89.3%; the repair stage's reroute of the ring clock's
   root net lost 0.7 points. Two further trials are in `runs/clean_signoff_20a1394.rst`.
-- Global route at the top read setup -10.0 ps after its repair in the build of 4413172 (-10.2 ps
-  in the clean runs of 8537fb9 and 63d1946), at the edge of the project's rule of 10 ps for
-  starting a detailed route. The detailed route went on, as `make signoff` runs every stage.
+- Global route at the top read setup -1.0 ps after its repair in the build of 20a1394, inside
+  the project's rule of 10 ps for starting a detailed route (-10.0 ps in the build of 4413172).
 - The top's tree stage takes 33 to 45 minutes, most of it in the macro trim, which times the whole
   top once for each pair of buffer sizes it tries.
 - The stitch stage's scan-return repeaters are removed by the setup repairs at the clock stage
