@@ -196,7 +196,9 @@ lappend summary [format "%-36s %d" cells_added $added]
 lappend summary [format "%-36s %d" cells_resized $resized]
 lappend summary [format "%-36s %d" cells_moved $moved]
 lappend summary [format "%-36s %d" cells_removed [dict size $before]]
-global_route -end_incremental -congestion_report_file $report.congestion.rpt -verbose
+# Overflow is allowed here and left to the detailed route: at the top of 20a1394 the reroute of
+# 602 nets after the repair read one overflow on M2 (of 905,671 tracks) and stopped (GRT-0116)
+global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt -verbose
 # The clock trunk's long guides below the clock layers go up to them, for the nets routed again
 lassign [lift_trunk_guides $clock_layers($level)] lifted_nets lifted_guides lifted_um
 lappend summary [format "%-36s %d guides, %.1f um, on %d nets" trunk_guides_lifted $lifted_guides $lifted_um \

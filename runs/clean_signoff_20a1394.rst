@@ -168,8 +168,21 @@ The repair stage then stopped in its first setup pass:
 The net joins the output register ``qm0_desc_q[36]``, a slew buffer in the register's own gcell
 and a wire buffer in the next; its guides on M1 to M3 cover all three. The pass had 8 endpoints
 below its 10 ps margin, led by ``scan_lockup6_u_port0/D``. From 6ff3f04 the stage repairs setup
-again without buffering and cloning after RSZ-0074, and stops on any other error. That
-fallback has not yet run on this layout.
+again without buffering and cloning after RSZ-0074, and stops on any other error. The stage was
+run again at 6ff3f04 on the same routed database (``make backend`` of the top; the partition's
+repair stage ran again and wrote the same database). The fallback ran: it resized 182 cells
+(168 flavour swaps, 14 up) and left 5 of the 8 endpoints under the margin, and the hold repair
+added one buffer. The incremental global route of the 602 changed nets then read one overflow
+on M2 and stopped:
+
+.. code-block:: text
+
+   M2              905671          2168            0.24%             1 /  0 /  1
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: eco.tcl, 199 GRT-0116
+
+The next commit lets that global route end with overflow and leaves it to the detailed route of
+the changed nets. It has not yet run.
 
 So the top has no final database. ``make signoff`` ran the top's own checks and sign-off on
 what there was: the own checks could not run (each read FAIL, not run), and the sign-off read
@@ -183,7 +196,7 @@ no top figure of the ``skewed_spray`` run and top figures of 63d1946 that a run 
 What was not run
 ----------------
 
-- The top's repair stage with the fallback of 6ff3f04, and everything after it: the swap, final
+- The top's repair stage past its incremental global route, and everything after it: the swap, final
   timing, GDS and views, the own checks of the top, flat timing across the levels, the top's
   sign-off and its ``--record`` run.
 - A trunk fix that reaches 90% on the partition.

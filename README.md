@@ -30,8 +30,10 @@ the same folder (`runs/clean_signoff_20a1394.rst`):
   power grid now keeps the M5 straps out of the halo above the partitions' north pins, which
   were the cause of the stuck route of 4413172. Global route read overflow 0, setup -1.0 ps
   after its repair and hold +9.7 ps at FF. The repair stage then stopped on a resizer error
-  (RSZ-0074); 6ff3f04 repairs setup again without buffering after it, which has not yet run.
-  So the top has no final database, and its own checks and sign-off did not judge a layout.
+  (RSZ-0074). With the fallback of 6ff3f04 it went on and stopped again on one M2 overflow in
+  its incremental global route (GRT-0116), which the present commit lets through to the
+  detailed route, not yet run. So the top has no final database, and its own checks and
+  sign-off did not judge a layout.
 
 ## Targets
 
@@ -56,7 +58,7 @@ rests on typical-only views with a 10% derate and is an estimate.
 | clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 88.6% of 1,957.0 um, **missed** (open, `signoff/pending`); top not yet measured on the mended design (63d1946: 92.2%) | trunk check, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
 | static IR drop | 1.5% per level | partition 0.45% VDD, 0.69% VSS; top not yet measured on the mended design (63d1946: 0.74% VDD, 0.89% VSS) | sign-off's ir check, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
 | routing | no violation | partition 0, drc and lvs pass; top: detailed route 0 violations (the route of 4413172 was stopped with 24 to 29 violations, `runs/crossbar_ring_build.rst`); drc and lvs not yet run | route summaries and sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
-| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (29 passed, 5 not applicable); rss_top SIGNOFF FAIL: no final database, as the repair stage stopped | sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
+| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (29 passed, 5 not applicable); rss_top SIGNOFF FAIL: no final database, as the repair stage stopped (RSZ-0074, then GRT-0116) | sign-off, build of 20a1394 (`runs/clean_signoff_20a1394.rst`) |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
@@ -79,7 +81,8 @@ X1 to X8). `make ci` passes on a clean clone of 7ae5e7b (the flow changes after 
 Open:
 
 - The top is not signed off on the mended design. Its repair stage stopped on RSZ-0074 in the
-  build of 20a1394, and its fallback (6ff3f04) has not run, so the swap, final timing, GDS,
+  build of 20a1394, and with the fallback of 6ff3f04 on one M2 overflow (GRT-0116), which the
+  present commit lets through but has not run, so the swap, final timing, GDS,
   views, own checks, flat timing and sign-off of the top are still to run on that routed
   database. `runs/signoff.csv` still holds the top's figures of 63d1946 and none of the
   `skewed_spray` run, so its `record` check needs a run with `--record` on the finished build.
