@@ -52,16 +52,16 @@ set_input_delay {*}$core -min 0 $rx_inputs
 set_output_delay {*}$core -max 500 [get_ports rx_tready]
 set_output_delay {*}$core -min 0 [get_ports rx_tready]
 
-# Descriptor stream to the landing skid at the top
+# Descriptor stream to the landing entries at the top
 # Each path is one core cycle between the levels, less 100 ps of skew between their trees.
 # desc_data and desc_valid get 350 ps from the output register to the pin, and the top 520 ps
-# into its skid. desc_ready gets 300 ps from the skid's empty flag at the top, and 570 ps here
-# for the output register's load enable and the FIFO read.
+# into its landing entries. desc_credit gets 300 ps from its flop at the top, and 600 ps here
+# for the credit count.
 set desc_outputs [get_ports {desc_data[*] desc_valid}]
 set_output_delay {*}$core -max 620 $desc_outputs
 set_output_delay {*}$core -min 0 $desc_outputs
-set_input_delay {*}$core -max 400 [get_ports desc_ready]
-set_input_delay {*}$core -min 0 [get_ports desc_ready]
+set_input_delay {*}$core -max 400 [get_ports {desc_credit[*]}]
+set_input_delay {*}$core -min 0 [get_ports {desc_credit[*]}]
 
 # Configuration ring, node to node through the channels
 # A ring cycle between two partitions is split as 4.5 ns in each partition and 1 ns in the

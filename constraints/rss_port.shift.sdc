@@ -42,7 +42,7 @@ set ring [at_mean_arrival ring_clk]
 # Core ports
 # Both clocks run at 100 MHz. Every port gets 4.5 ns inside the partition and 5.5 ns outside,
 # of which the top or the next partition takes up to 1 ns. Chains 0 to 6 shift on clk.
-set core_inputs [get_ports {rx_tdata[*] rx_tkeep[*] rx_tuser[*] rx_tvalid rx_tlast desc_ready port_id[*]
+set core_inputs [get_ports {rx_tdata[*] rx_tkeep[*] rx_tuser[*] rx_tvalid rx_tlast desc_credit[*] port_id[*]
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {rx_tready desc_data[*] desc_valid
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

@@ -70,7 +70,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=random",
-      "+test=skewed_spray"
+      "+test=skewed_spray",
+      "+test=bank_runs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -196,7 +196,7 @@ if {$level eq "rss_port"} {
     $die_margin [expr {$die_x1 - $die_margin}]
 
   # The clock pin takes the middle slot of the descriptor pins, near the edge centre
-  set descriptor [ports_of {desc_data* desc_valid desc_ready}]
+  set descriptor [ports_of {desc_data* desc_valid desc_credit*}]
   set middle [expr {[llength $descriptor] / 2}]
   place_edge_pins north M5 [linsert $descriptor $middle clk] $fifo_x0 $fifo_x1
   place_edge_pins north M5 [ports_of {rst_n port_id* scan_en}] $sram_x0 $fifo_x0

@@ -14,7 +14,7 @@ set compared(rss_top) {
   ring_clk output {ring_out[0] ring_out_ready}
 }
 set compared(rss_port) {
-  clk input {rx_tdata[0] rx_tuser[46] rx_tvalid desc_ready}
+  clk input {rx_tdata[0] rx_tuser[46] rx_tvalid desc_credit[2]}
   clk output {rx_tready desc_data[0] desc_data[100] desc_valid}
   ring_clk input {ring_in[0] ring_ready_in}
   ring_clk output {ring_out[0] ring_ready_out}

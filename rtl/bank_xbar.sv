@@ -1,111 +1,100 @@
-// Landing registers and bank crossbar
+// Landing entries and bank crossbar
 //
-// Each partition's descriptor lands in one slot per bank, so a descriptor whose bank is busy
-// never holds back one for another bank. A descriptor whose slot is still full waits in a skid
-// entry, and desc_ready comes straight from the flop that says the skid entry is empty. Every
-// bank has a round-robin arbiter of the four ports' slots that grants after the port it granted
-// last, in a cycle where the bank can take a descriptor.
+// Each partition keeps a queue for every bank and sends a descriptor only with a credit of its
+// bank, so a descriptor whose bank is busy never holds back one for another bank. Here every
+// port has two landing entries for each bank, and each grant returns that bank's credit to the
+// port from a flop. Every bank has a round-robin arbiter of the four ports' landing entries that
+// grants after the port it granted last, in a cycle where the bank can take a descriptor.
 
 module bank_xbar (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
-  input  logic              clearing,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
 
-  input  logic [3:0]        port_valid,
-  input  logic [3:0][121:0] port_data,
-  output logic [3:0]        port_ready,
+  input  logic [3:0]           port_valid,
+  input  logic [3:0][121:0]    port_data,
+  output logic [3:0][3:0]      port_credit,
 
-  input  logic [3:0]        bank_accept,
-  output logic [3:0]        bank_valid,
-  output logic [3:0][121:0] bank_data
+  input  logic [3:0]           bank_accept,
+  output logic [3:0]           bank_valid,
+  output logic [3:0][121:0]    bank_data
 );
 
-  logic [3:0]              skid_valid;
-  logic [3:0]              transfer;
-  logic [3:0][3:0]         slot_valid;
-  logic [3:0][3:0][121:0]  slot_data;
+  logic [3:0][3:0][1:0]    count;
+  logic [3:0][3:0][121:0]  head_data;
   logic [3:0][3:0]         request;
   logic [3:0][3:0]         grant;
 
-  assign port_ready = ~skid_valid & {4{~clearing}};
-  assign transfer   = port_valid & port_ready;
-
   // Landing
+  // The head entry is the older of the two. An arriving descriptor is written into every entry
+  // that can take it and counted only in its bank's, which keeps the partition's data bits off
+  // the clock-gate enables. The credits leave at most two descriptors of a bank in flight, so an
+  // arrival never meets two full entries that are not being granted.
   for (genvar p = 0; p < 4; p++) begin : g_landing
-    logic [121:0] skid_stored;
-    logic [1:0]   skid_bank;
-    logic [1:0]   arriving_bank;
-    logic [3:0]   slot_free;
-    logic [3:0]   slot_load;
-    logic [3:0]   slot_enable;
-    logic         skid_load;
-    logic         skid_move;
-    logic         skid_clock;
-    logic [121:0] slot_input;
+    logic [1:0] arriving_bank;
 
-    assign skid_bank     = skid_stored[65:64];
     assign arriving_bank = port_data[p][65:64];
-    assign slot_input    = skid_valid[p] ? skid_stored : port_data[p];
 
-    // A slot takes the skid entry or the arriving descriptor when it is empty or granted now.
-    // A transfer needs an empty skid entry, so the two sources never meet. An arriving
-    // descriptor is written into every free slot and marked valid only in its bank's, which
-    // keeps the partition's data bits off the clock-gate enables.
-    for (genvar b = 0; b < 4; b++) begin : g_slot
-      logic slot_clock;
+    for (genvar b = 0; b < 4; b++) begin : g_entry
+      logic         arrival;
+      logic         taken;
+      logic         head_enable;
+      logic         tail_enable;
+      logic         head_clock;
+      logic         tail_clock;
+      logic [121:0] tail_data;
 
-      assign slot_free[b]   = ~slot_valid[p][b] | grant[b][p];
-      assign slot_load[b]   = slot_free[b] & ((skid_valid[p] & (skid_bank == 2'(b))) |
-                                              (transfer[p] & (arriving_bank == 2'(b))));
-      assign slot_enable[b] = slot_free[b] & ((skid_valid[p] & (skid_bank == 2'(b))) | transfer[p]);
+      assign arrival = port_valid[p] & (arriving_bank == 2'(b));
+      assign taken   = grant[b][p];
+
+      assign head_enable = (port_valid[p] & ((count[p][b] == 2'd0) | ((count[p][b] == 2'd1) & taken))) |
+                           ((count[p][b] == 2'd2) & taken);
+      assign tail_enable = port_valid[p] & ((count[p][b] != 2'd2) | taken);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          slot_valid[p][b] <= 1'b0;
-        end else if (slot_load[b]) begin
-          slot_valid[p][b] <= 1'b1;
-        end else if (grant[b][p]) begin
-          slot_valid[p][b] <= 1'b0;
+          count[p][b] <= 2'd0;
+        end else begin
+          count[p][b] <= count[p][b] + {1'b0, arrival} - {1'b0, taken};
         end
       end
 
-      clock_gate u_slot_gate (
+      clock_gate u_head_gate (
         .clk     (clk),
-        .enable  (slot_enable[b]),
+        .enable  (head_enable),
         .scan_en (scan_en),
-        .gclk    (slot_clock)
+        .gclk    (head_clock)
       );
 
-      always_ff @(posedge slot_clock) begin
-        slot_data[p][b] <= slot_input;
+      always_ff @(posedge head_clock) begin
+        head_data[p][b] <= (count[p][b] == 2'd2) ? tail_data : port_data[p];
       end
 
-      assign request[b][p] = slot_valid[p][b];
-    end
+      clock_gate u_tail_gate (
+        .clk     (clk),
+        .enable  (tail_enable),
+        .scan_en (scan_en),
+        .gclk    (tail_clock)
+      );
 
-    assign skid_move = skid_valid[p] & slot_free[skid_bank];
-    assign skid_load = transfer[p] & ~slot_free[arriving_bank];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        skid_valid[p] <= 1'b0;
-      end else if (skid_load) begin
-        skid_valid[p] <= 1'b1;
-      end else if (skid_move) begin
-        skid_valid[p] <= 1'b0;
+      always_ff @(posedge tail_clock) begin
+        tail_data <= port_data[p];
       end
+
+      assign request[b][p] = count[p][b] != 2'd0;
     end
+  end
 
-    clock_gate u_skid_gate (
-      .clk     (clk),
-      .enable  (transfer[p]),
-      .scan_en (scan_en),
-      .gclk    (skid_clock)
-    );
-
-    always_ff @(posedge skid_clock) begin
-      skid_stored <= port_data[p];
+  // Credits back to the ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_credit <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        for (int b = 0; b < 4; b++) begin
+          port_credit[p][b] <= grant[b][p];
+        end
+      end
     end
   end
 
@@ -150,7 +139,7 @@ module bank_xbar (
     assign bank_valid[b] = |grant[b];
 
     for (genvar p = 0; p < 4; p++) begin : g_offered
-      assign offered[p] = slot_data[p][b];
+      assign offered[p] = head_data[p][b];
     end
 
     always_comb begin

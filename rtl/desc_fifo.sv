@@ -1,8 +1,8 @@
-// Descriptor FIFO of 128 entries in two 128x64 register files, low and high half.
-// The output register and one skid register form the head of the queue. While the macros are
-// empty a new descriptor goes straight to the head. Otherwise it is written to the macros, and a
-// read is issued whenever the head can take the word a cycle later. Free entries are counted
-// from every packet that has entered the partition, which makes rx_tready cover what is in flight.
+// Descriptor queues, one of 32 entries for each bank, in two 128x64 register files (low and high
+// half, bank in the upper address bits). A descriptor leaves for its bank's landing entries at the
+// top only with a credit of that bank, so a bank that is busy never holds back the others. Free
+// entries are counted from every packet that has entered the partition, which makes rx_tready
+// cover what is in flight.
 
 module desc_fifo (
   input  logic         clk,
@@ -17,76 +17,96 @@ module desc_fifo (
 
   output logic [127:0] desc_data,
   output logic         desc_valid,
-  input  logic         desc_ready
+  input  logic [3:0]   desc_credit
 );
 
-  localparam int ENTRIES   = 128;
+  localparam int DEPTH     = 32;
   localparam int THRESHOLD = 8;
+  localparam int CREDITS   = 2;
 
-  logic [7:0]   held;
-  logic         take;
+  logic [7:0]       unsorted;
+  logic [7:0]       unsorted_next;
+  logic [1:0]       in_bank;
+  logic [3:0][4:0]  write_pointer;
+  logic [3:0][4:0]  read_pointer;
+  logic [3:0][5:0]  stored;
+  logic [3:0][5:0]  stored_next;
+  logic [3:0][1:0]  credit;
+  logic [3:0]       eligible;
+  logic [3:0]       written;
+  logic [3:0]       sent;
+  logic [3:0]       room;
+  logic [1:0]       last_bank;
+  logic [7:0]       doubled;
+  logic [1:0]       offset;
+  logic [1:0]       read_bank;
+  logic             read_issue;
+  logic             read_flight;
+  logic             bypass;
+  logic             write_issue;
+  logic [63:0]      read_low;
+  logic [63:0]      read_high;
+  logic [121:0]     read_desc;
+  logic             out_valid;
+  logic [121:0]     out_desc;
+  logic             out_load;
+  logic             out_clock;
 
-  logic [6:0]   write_pointer;
-  logic [6:0]   read_pointer;
-  logic [7:0]   stored;
-  logic         read_flight;
-  logic         read_issue;
-  logic         write_issue;
-  logic         bypass;
-  logic [63:0]  read_low;
-  logic [63:0]  read_high;
-  logic [121:0] read_desc;
+  assign in_bank = in_desc[65:64];
 
-  logic         out_valid;
-  logic [121:0] out_desc;
-  logic         skid_valid;
-  logic [121:0] skid_desc;
-  logic         out_keep;
-  logic [1:0]   head_after_take;
-  logic         incoming;
-  logic [121:0] incoming_desc;
-  logic         out_load;
-  logic         skid_load;
-  logic [121:0] out_next;
-  logic         out_clock;
-  logic         skid_clock;
-
-  // Entries held by packets inside the partition
-  assign take = out_valid & desc_ready;
-
-  always_comb begin
-    case ({packet_start, take})
-      2'b10:   space_next = (held <= 8'(ENTRIES - THRESHOLD - 1));
-      2'b01:   space_next = (held <= 8'(ENTRIES - THRESHOLD + 1));
-      default: space_next = (held <= 8'(ENTRIES - THRESHOLD));
-    endcase
-  end
+  // Packets inside the partition that have no queue yet
+  assign unsorted_next = unsorted + {7'd0, packet_start} - {7'd0, in_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= 8'd0;
-    end else if (packet_start & ~take) begin
-      held <= held + 8'd1;
-    end else if (take & ~packet_start) begin
-      held <= held - 8'd1;
+      unsorted <= 8'd0;
+    end else begin
+      unsorted <= unsorted_next;
     end
   end
 
-  // Macro side
+  // Space: every queue must hold every packet still being parsed, with room for those that
+  // rx_tready lets in before it falls.
+  for (genvar b = 0; b < 4; b++) begin : g_room
+    assign written[b]     = write_issue & (in_bank == 2'(b));
+    assign sent[b]        = (read_issue & (read_bank == 2'(b))) | (bypass & (in_bank == 2'(b)));
+    assign stored_next[b] = stored[b] + {5'd0, written[b]} - {5'd0, read_issue & (read_bank == 2'(b))};
+    assign room[b]        = ({2'd0, stored_next[b]} + unsorted_next) <= 8'(DEPTH - THRESHOLD);
+  end
 
-  assign out_keep        = out_valid & ~take;
-  assign head_after_take = {1'b0, out_keep} + {1'b0, skid_valid};
-  assign bypass          = in_valid & (stored == 8'd0) & ~read_flight & (head_after_take != 2'd2);
-  assign write_issue     = in_valid & ~bypass;
-  assign read_issue      = (stored != 8'd0) & ((head_after_take + {1'b0, read_flight}) <= 2'd1);
+  assign space_next = &room;
+
+  // Bank choice: round robin among queues with a descriptor and a credit
+  for (genvar b = 0; b < 4; b++) begin : g_eligible
+    assign eligible[b] = (stored[b] != 6'd0) & (credit[b] != 2'd0);
+  end
+
+  assign doubled = {eligible, eligible} >> (last_bank + 2'd1);
+
+  always_comb begin
+    offset = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (doubled[i]) begin
+        offset = 2'(i);
+      end
+    end
+  end
+
+  assign read_bank  = last_bank + 2'd1 + offset;
+  assign read_issue = |eligible;
+
+  // A descriptor goes straight to the output register when its queue is empty, it has a credit
+  // and no read returns in this cycle.
+  assign bypass      = in_valid & (stored[in_bank] == 6'd0) & (credit[in_bank] != 2'd0) & ~read_flight;
+  assign write_issue = in_valid & ~bypass;
 
   sram_128x64 u_low (
     .clk   (clk),
     .ren   (read_issue),
-    .raddr (read_pointer),
+    .raddr ({read_bank, read_pointer[read_bank]}),
     .rdata (read_low),
     .wen   (write_issue),
-    .waddr (write_pointer),
+    .waddr ({in_bank, write_pointer[in_bank]}),
     .wmask ({64{1'b1}}),
     .wdata (in_desc[63:0])
   );
@@ -94,56 +114,51 @@ module desc_fifo (
   sram_128x64 u_high (
     .clk   (clk),
     .ren   (read_issue),
-    .raddr (read_pointer),
+    .raddr ({read_bank, read_pointer[read_bank]}),
     .rdata (read_high),
     .wen   (write_issue),
-    .waddr (write_pointer),
+    .waddr ({in_bank, write_pointer[in_bank]}),
     .wmask ({6'd0, {58{1'b1}}}),
     .wdata ({6'd0, in_desc[121:64]})
   );
 
   assign read_desc = {read_high[57:0], read_low};
 
+  // Pointers, counts and credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 7'd0;
-      read_pointer  <= 7'd0;
-      stored        <= 8'd0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored        <= '0;
+      credit        <= {4{2'(CREDITS)}};
+      last_bank     <= 2'd3;
       read_flight   <= 1'b0;
     end else begin
-      if (write_issue) begin
-        write_pointer <= write_pointer + 7'd1;
+      for (int b = 0; b < 4; b++) begin
+        if (written[b]) begin
+          write_pointer[b] <= write_pointer[b] + 5'd1;
+        end
+        if (read_issue && read_bank == 2'(b)) begin
+          read_pointer[b] <= read_pointer[b] + 5'd1;
+        end
+        credit[b] <= credit[b] - {1'b0, sent[b]} + {1'b0, desc_credit[b]};
       end
-
-      if (read_issue) begin
-        read_pointer <= read_pointer + 7'd1;
-      end
-
-      if (write_issue & ~read_issue) begin
-        stored <= stored + 8'd1;
-      end else if (read_issue & ~write_issue) begin
-        stored <= stored - 8'd1;
-      end
-
+      stored      <= stored_next;
       read_flight <= read_issue;
+      if (read_issue) begin
+        last_bank <= read_bank;
+      end
     end
   end
 
-  // Head of the queue
-
-  assign incoming      = read_flight | bypass;
-  assign incoming_desc = read_flight ? read_desc : in_desc;
-  assign out_load      = ~out_keep & (skid_valid | incoming);
-  assign skid_load     = out_keep ? (~skid_valid & incoming) : (skid_valid & incoming);
-  assign out_next      = skid_valid ? skid_desc : incoming_desc;
+  // Output register, valid for one cycle for each descriptor
+  assign out_load = read_flight | bypass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      out_valid  <= out_keep | skid_valid | incoming;
-      skid_valid <= (out_keep & (skid_valid | incoming)) | (skid_valid & incoming);
+      out_valid <= out_load;
     end
   end
 
@@ -158,22 +173,7 @@ module desc_fifo (
     if (!rst_n) begin
       out_desc <= '0;
     end else begin
-      out_desc <= out_next;
-    end
-  end
-
-  clock_gate u_skid_gate (
-    .clk     (clk),
-    .enable  (skid_load | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (skid_clock)
-  );
-
-  always_ff @(posedge skid_clock) begin
-    if (!rst_n) begin
-      skid_desc <= '0;
-    end else begin
-      skid_desc <= incoming_desc;
+      out_desc <= read_flight ? read_desc : in_desc;
     end
   end
 

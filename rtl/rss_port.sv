@@ -16,7 +16,7 @@ module rss_port (
 
   output logic [127:0] desc_data,
   output logic         desc_valid,
-  input  logic         desc_ready,
+  input  logic [3:0]   desc_credit,
 
   input  logic [47:0]  ring_in,
   input  logic         ring_ready_in,
@@ -202,7 +202,7 @@ module rss_port (
     .space_next   (space_next),
     .desc_data    (desc_data),
     .desc_valid   (desc_valid),
-    .desc_ready   (desc_ready)
+    .desc_credit  (desc_credit)
   );
 
 endmodule

@@ -76,7 +76,7 @@ module rss_top (
   // Partitions
   // The upper six descriptor bits of a partition are 0 and are filled again by the banks.
   logic [3:0]            port_valid;
-  logic [3:0]            port_ready;
+  logic [3:0][3:0]       port_credit;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][127:0]     port_descriptor;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -105,7 +105,7 @@ module rss_top (
     .rx_tready      (rx0_tready),
     .desc_data      (port_descriptor[0]),
     .desc_valid     (port_valid[0]),
-    .desc_ready     (port_ready[0]),
+    .desc_credit    (port_credit[0]),
     .ring_in        (ring_word[0]),
     .ring_ready_in  (ring_ready[0]),
     .ring_out       (ring_word[1]),
@@ -128,7 +128,7 @@ module rss_top (
     .rx_tready      (rx1_tready),
     .desc_data      (port_descriptor[1]),
     .desc_valid     (port_valid[1]),
-    .desc_ready     (port_ready[1]),
+    .desc_credit    (port_credit[1]),
     .ring_in        (ring_word[1]),
     .ring_ready_in  (ring_ready[1]),
     .ring_out       (ring_word[2]),
@@ -151,7 +151,7 @@ module rss_top (
     .rx_tready      (rx2_tready),
     .desc_data      (port_descriptor[2]),
     .desc_valid     (port_valid[2]),
-    .desc_ready     (port_ready[2]),
+    .desc_credit    (port_credit[2]),
     .ring_in        (ring_word[2]),
     .ring_ready_in  (ring_ready[2]),
     .ring_out       (ring_word[3]),
@@ -174,7 +174,7 @@ module rss_top (
     .rx_tready      (rx3_tready),
     .desc_data      (port_descriptor[3]),
     .desc_valid     (port_valid[3]),
-    .desc_ready     (port_ready[3]),
+    .desc_credit    (port_credit[3]),
     .ring_in        (ring_word[3]),
     .ring_ready_in  (ring_ready[3]),
     .ring_out       (ring_word[4]),
@@ -196,10 +196,9 @@ module rss_top (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
-    .clearing    (clearing),
     .port_valid  (port_valid),
     .port_data   (port_data),
-    .port_ready  (port_ready),
+    .port_credit (port_credit),
     .bank_accept (bank_accept),
     .bank_valid  (bank_valid),
     .bank_data   (bank_data)

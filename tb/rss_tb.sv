@@ -3136,6 +3136,7 @@ module rss_tb;
     longint skew_start = 0;
     real skew_cycles_per_frame = 3.36;
     bit skew_back_to_back = 1'b0;
+    bit skew_bank_runs = 1'b0;
     int skew_delay [4];
     rx_packet skew_sent [4][$];
     int skew_backlog [4];
@@ -3197,12 +3198,18 @@ module rss_tb;
     // once, so they are made only while a port has fewer than two rounds queued.
     function automatic bit skew_round_due();
       if (skew_back_to_back) return shortest_port_queue() < 32;
-      return skew_due(0, 16 * (skew_round - skew_first_round)) - skew_delay[0] <= cycle + 64;
+      return skew_due(0, skew_round_frames() * (skew_round - skew_first_round)) - skew_delay[0] <= cycle + 64;
+    endfunction
+
+    function automatic int skew_round_frames();
+      return skew_bank_runs ? 64 : 16;
     endfunction
 
     // Frames due more than one cycle ago that the port has not started
     function automatic void skew_step();
-      while (skew_on && skew_round_due()) skew_generate_round();
+      while (skew_on && skew_round_due())
+        if (skew_bank_runs) bank_runs_generate_round();
+        else skew_generate_round();
       if (skew_back_to_back) return;
       skew_backlog_total = 0;
       for (int p = 0; p < 4; p++) begin
@@ -3396,6 +3403,160 @@ module rss_tb;
                             flow_received[skew_flow[f]].size(), flows[skew_flow[f]].next_seq));
       figure_at_least("skewed_flows_in_order", ordered, 64);
       check_counters("skewed_spray");
+    endtask
+
+    // ---------------------------------------------------------------------------------------------
+    // bank_runs: the same 64 flows, each sprayed over the ports in turn, with every port sending
+    // the flows in the same order, so that the ports carry 16 frames of each bank in turn, in step
+
+    // Round k carries numbers 4k to 4k + 3 of every flow, number 4k + p on port p, and every port
+    // sends the 64 flows of the round in increasing f
+    function automatic void bank_runs_generate_round();
+      rx_packet pk;
+      int index;
+      for (int p = 0; p < 4; p++)
+        for (int f = 0; f < 64; f++) begin
+          index = 64 * (skew_round - skew_first_round) + f;
+          pk = min_packet(skew_flow[f], 4 * skew_round + p, p);
+          pk.earliest = skew_due(p, index);
+          register_packet(pk, 1'b1);
+          push_packet(pk, 1'b0);
+          skew_sent[p].push_back(pk);
+        end
+      skew_round++;
+      for (int f = 0; f < 64; f++) flows[skew_flow[f]].next_seq = 4 * skew_round;
+    endfunction
+
+    // Frames that the ports had taken by the given cycle and whose descriptors had not left
+    function automatic int skew_in_flight(longint at);
+      int held;
+      held = 0;
+      for (int p = 0; p < 4; p++)
+        foreach (skew_sent[p][i])
+          if (skew_sent[p][i].t_first >= 0 && skew_sent[p][i].t_first <= at &&
+              (skew_sent[p][i].t_out < 0 || skew_sent[p][i].t_out > at))
+            held++;
+      return held;
+    endfunction
+
+    task automatic test_bank_runs();
+      int late_port;
+      int late_cycles;
+      int refusal_cycles;
+      int recovery_limit;
+      int window;
+      int windows;
+      longint from;
+      longint recovered;
+      longint released;
+      real gbps;
+      real slowest;
+      real rate;
+      int ordered;
+      watchdog_cycles = 100000;
+      check_staged = 1'b0;
+      rss_key = example_key();
+      word_limit = 8;
+      choose_spread_flows();
+      for (int f = 0; f < 64; f++)
+        if (int'(flows[skew_flow[f]].hash[1:0]) != f / 16) fail($sformatf("bench: flow %0d is not in bank %0d", f, f / 16));
+      need_flow_words();
+      program_key(rss_key);
+      program_tables();
+      for (int f = 0; f < flows.size(); f++) flow_checked[f] = 1'b1;
+      skew_cycles_per_frame = cycles_per_min_frame();
+      skew_bank_runs = 1'b1;
+      window = 2016;
+
+      // Refusal by the queue manager with one port late by about four frames of every flow. The
+      // ports must have taken every frame that was due within recovery_limit cycles, and then keep up.
+      late_port = 1;
+      late_cycles = 250;
+      refusal_cycles = 1200;
+      recovery_limit = 3000;
+      void'($value$plusargs("refusal_late_port=%d", late_port));
+      void'($value$plusargs("refusal_late_cycles=%d", late_cycles));
+      void'($value$plusargs("refusal_cycles=%d", refusal_cycles));
+      skew_begin(late_port, late_cycles);
+      while (cycle < skew_start + 5000) @(posedge clk);
+      qm_mode[0] = 1;
+      qm_mode[1] = 1;
+      wait_cycles(refusal_cycles);
+      qm_mode[0] = 0;
+      qm_mode[1] = 0;
+      released = cycle;
+      note($sformatf("rx%0d %0d cycles late, queue manager ready again after %0d cycles, backlog %0d frames",
+                     late_port, late_cycles, refusal_cycles, skew_backlog_total));
+      recovered = -1;
+      while (cycle < released + recovery_limit) begin
+        @(posedge clk);
+        if (recovered < 0 && skew_backlog_total == 0) recovered = cycle;
+        if ((cycle - released) % 1000 == 0)
+          note($sformatf("backlog %0d frames %0d cycles after the refusal", skew_backlog_total, cycle - released));
+      end
+      if (recovered < 0) begin
+        note($sformatf("backlog still %0d frames (%0d, %0d, %0d and %0d) %0d cycles after the refusal",
+                       skew_backlog_total, skew_backlog[0], skew_backlog[1], skew_backlog[2], skew_backlog[3],
+                       recovery_limit));
+        figure_at_most("bank_runs_recovery_cycles", cycle - released + 1, recovery_limit);
+      end else begin
+        figure_at_most("bank_runs_recovery_cycles", recovered - released, recovery_limit);
+      end
+      for (int p = 0; p < 4; p++) skew_backlog_peak[p] = 0;
+      from = cycle;
+      while (cycle < from + window + 8) @(posedge clk);
+      slowest = 1.0e9;
+      for (int p = 0; p < 4; p++) begin
+        gbps = skew_port_gbps(p, from, from + window);
+        note($sformatf("rx%0d took %0.1f Gb/s of minimum frames in the %0d cycles after recovery", p, gbps, window));
+        if (gbps < slowest) slowest = gbps;
+      end
+      rate = skew_descriptor_rate(from, from + window);
+      skew_on = 1'b0;
+      $display("FIGURE bank_runs_descriptors_per_cycle %0g", rate);
+      figure_at_least("bank_runs_port_gbps_min", slowest, 200.0);
+      figure_at_most("bank_runs_backlog_after_recovery_max", skew_peak(), 8);
+      wait_delivered(30000, "bank_runs, after the refusal");
+
+      // No refusal. The ports can fall into step on one bank long after the start, and the port
+      // FIFOs then take thousands of cycles to fill, so the windows run past 16,000 cycles.
+      late_port = 3;
+      late_cycles = 250;
+      windows = 8;
+      void'($value$plusargs("late_port=%d", late_port));
+      void'($value$plusargs("late_cycles=%d", late_cycles));
+      void'($value$plusargs("late_windows=%d", windows));
+      skew_begin(late_port, late_cycles);
+      slowest = 1.0e9;
+      rate = 1.0e9;
+      for (int w = 0; w < windows; w++) begin
+        from = skew_start + late_cycles + 500 + w * window;
+        while (cycle < from + window + 8) @(posedge clk);
+        for (int p = 0; p < 4; p++) begin
+          gbps = skew_port_gbps(p, from, from + window);
+          if (gbps < slowest) slowest = gbps;
+        end
+        if (skew_descriptor_rate(from, from + window) < rate) rate = skew_descriptor_rate(from, from + window);
+        note($sformatf("rx%0d %0d cycles late: window %0d, %0.1f Gb/s on the slowest port so far, %0.3f descriptors a cycle, backlog %0d frames, %0d taken and not delivered",
+                       late_port, late_cycles, w, slowest, skew_descriptor_rate(from, from + window), skew_backlog_total,
+                       skew_in_flight(from + window)));
+      end
+      skew_on = 1'b0;
+      $display("FIGURE bank_runs_late_descriptors_per_cycle %0g", rate);
+      figure_at_least("bank_runs_late_port_gbps_min", slowest, 200.0);
+      figure_at_most("bank_runs_late_backlog_max", skew_peak(), 8);
+      wait_delivered(30000, "bank_runs, no refusal");
+      skew_bank_runs = 1'b0;
+      note($sformatf("%0d descriptors, %0d staged", delivered_total, staged_count));
+      if (staged_count == 0) fail("bank_runs staged no descriptor, so the late port tested nothing");
+
+      ordered = 0;
+      for (int f = 0; f < 64; f++)
+        if (delivered_in_order(skew_flow[f])) ordered++;
+        else fail($sformatf("flow %0d: %0d of %0d descriptors, not all in sequence order", f,
+                            flow_received[skew_flow[f]].size(), flows[skew_flow[f]].next_seq));
+      figure_at_least("bank_runs_flows_in_order", ordered, 64);
+      check_counters("bank_runs");
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -4211,6 +4372,7 @@ module rss_tb;
       "ring": core.test_ring();
       "random": core.test_random();
       "skewed_spray": core.test_skewed_spray();
+      "bank_runs": core.test_bank_runs();
       default: core.fail($sformatf("no run named %0s", test_name));
     endcase
     if (errors == 0) $display("BENCH PASS");
