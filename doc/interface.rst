@@ -136,10 +136,10 @@ partition's number.
      - out
      - clk
      - descriptor valid
-   * - ``desc_ready``
+   * - ``desc_credit[3:0]``
      - in
      - clk
-     - the top takes the descriptor
+     - bit b is 1 for one cycle each time the top frees a landing entry of bank b
    * - ``ring_in[47:0]``
      - in
      - ring_clk
@@ -183,7 +183,8 @@ where it is packed from lane 0 (``tkeep`` of 0x0000000F means 4 bytes). The firs
      - user bits, carried to the descriptor unchanged
 
 ``rx_tready`` is 0 while the core is in reset, during the flow-table clear that follows it
-(see Resets), and while the port's descriptor FIFO has fewer than 8 free entries. At
+(see Resets), and while one of the port's four descriptor queues would have fewer than 8 free
+entries if every packet still being parsed went into it. At
 ``HASH_WIDTH`` 96 it is also 0 for a first beat less than three cycles after the previous first
 beat. Otherwise it is 1, so a port takes one beat each cycle. A port never drops a packet that
 it has accepted. The length field is carried and never checked.
@@ -413,12 +414,13 @@ least once in 2,048 cycles, so a context is released within 2,112 timebase cycle
 age passes the limit (the scan period and the drain command's path).
 
 The limit is the register TIMEOUT of the top node. Its legal range is 4,096 to 1,048,575
-timebase cycles, and it resets to 4,096. The smallest legal value exceeds the time the banks
-take to empty a full 128-entry port FIFO. Each of the four ports gets at least every fourth turn
-of a bank's arbiter. With both banks of a pair saturated and most descriptors staged, a turn was
-measured at up to about four bank cycles once staging, drains, same-set holds and
-context-store stalls are counted, so a full FIFO empties in about 2,050 cycles, and the smallest
-legal value leaves a factor of two. A smaller value can give false gap flags under load.
+timebase cycles, and it resets to 4,096. The smallest legal value exceeds the time a bank
+takes to empty a full port queue of its own (32 entries and two landing entries). Each of the
+four ports gets at least every fourth turn of a bank's arbiter. With both banks of a pair
+saturated and most descriptors staged, a turn was measured at up to about four bank cycles once
+staging, drains, same-set holds and context-store stalls are counted, so a full queue empties in
+about 550 cycles, and the smallest legal value leaves a factor of seven. A smaller value can
+give false gap flags under load.
 Timestamps are 21 bits wide, so every legal value is far from their wrap.
 
 Output streams
@@ -592,6 +594,9 @@ Resources shared in one cycle
    * - indirection word
      - the lookup goes first, and a ring access takes the next free cycle. A lookup meeting a
        write of its word gets the old or the new entry.
+   * - port queues
+     - a partition's descriptors of one bank reach the bank in the order the port took their
+       packets. Descriptors of different banks can pass each other.
    * - bank arbiter
      - round robin over the four ports, so a waiting port is served within four turns. A drain
        run keeps its place, and a descriptor taken during the run is handled after it.

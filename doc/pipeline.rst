@@ -28,8 +28,7 @@ Stages
      - macro ports
    * - 9
      - landing
-     - partition output lands in the crossbar slot of its bank, or in the skid entry while that
-       slot is full
+     - partition output lands in one of the two entries that its port has for its bank
      -
    * - 10
      - IN
@@ -78,7 +77,7 @@ stay spare. The partition uses cycles 1 to 8, so the top uses cycles 9 to 16.
      - beat register, tuple, hash passes, table read, descriptor, partition output register
    * - 9
      - ``rss_top``
-     - landing slot
+     - landing entry
    * - 10
      - ``rss_top``
      - bank input register (IN) after arbitration
@@ -554,25 +553,35 @@ with ``qmK_ready``, between the two values prepared for a pop and for none.
 Crossbar
 --------
 
-Each partition has one landing slot per bank and one skid entry. A descriptor goes into the
-slot of the bank that hash[1:0] (descriptor bits [65:64]) names when that slot is empty or
-granted in the same cycle, and otherwise into the skid entry. ``desc_ready`` is the flop that
-says the skid entry is empty, and the skid entry moves into its slot as soon as the slot frees.
-A port's descriptors for one bank therefore keep their order, while a descriptor for a busy
-bank never holds back one for another bank. Each bank's arbiter grants one of the four ports'
-slots for it round robin, after the last port it granted, in a cycle where the bank's spare
-entry is empty and it has no timeout command waiting.
+Each partition keeps its descriptors in four queues, one of 32 entries for each bank, in its
+two FIFO register files, with the bank (hash[1:0], descriptor bits [65:64]) as the upper address
+bits. It holds two credits for each bank, one for each landing entry that the top keeps for it.
+In each cycle it reads the head of one queue that has a descriptor and a credit, round robin
+over the banks, and spends that credit. The word goes to the output register in the next cycle
+and is at ``desc_data`` with ``desc_valid`` for one cycle. A descriptor whose queue is empty
+goes straight to the output register when its bank has a credit and no read returns in that
+cycle.
 
-An arriving descriptor is written into every free slot of its port, and only its own bank's slot
-is marked valid. This keeps ``desc_data`` off the slots' clock-gate enables, which see only the
-transfer, the grants and the skid entry's bank.
+At the top every port has two landing entries for each bank, a head and a tail. An arrival
+goes into the head when the entries are empty, or when the only descriptor is granted in the
+same cycle, and otherwise into the tail, which moves into the head at the next grant. Each
+bank's arbiter grants one of the four ports' heads round robin, after the last port it granted,
+in a cycle where the bank's spare entry is empty and it has no timeout command waiting. A grant
+sets the port's ``desc_credit`` bit for that bank in the next cycle, from a flop. A round trip
+from a read to the credit's return takes five cycles, so two credits let one port send 0.4
+descriptors a cycle to one bank, more than a port at 200 Gb/s offers.
+
+A port's descriptors for one bank keep their order, while a descriptor for a busy bank never
+holds back one for another bank. An arriving descriptor is written into every entry of its port
+that can take it, and it is counted only in its own bank's. This keeps ``desc_data`` off the
+entries' clock-gate enables, which see only ``desc_valid``, the counts and the grants.
 
 Flow-table clear
 ----------------
 
 From the synchronized release of ``rst_n`` the banks write zero into words 0 to 127 of both flow
 macros of every bank in parallel, one word a cycle. The clear takes 128 cycles. During it and
-during reset, ``desc_ready`` is 0, the banks take nothing, the scan is off and ``top_registers``
+during reset, ``rx_tready`` is 0, the banks take nothing, the scan is off and ``top_registers``
 gives no ``core_done``, so a ring access that waits completes after the clear. The descriptor
 slots and the context store are not cleared, because every context starts from an allocation,
 and the active-context masks and the written masks reset to 0.

@@ -23,12 +23,14 @@ into a 288-bit register. The hash unit folds ``HASH_WIDTH`` tuple bits a cycle i
 accumulator, using the matching 175-bit window of the key (``HASH_WIDTH`` + 31 bits). The key
 sits in core-clock registers with one window selected ahead of each pass, so no multiplexer
 stands in front of the AND-XOR trees. The queue lookup reads the indirection table, and the
-descriptor is written into the port's descriptor FIFO, which the descriptor bypasses when the
-FIFO is empty. Beats after the tuple are accepted and dropped, since the packet body is already
+descriptor is written into the port's descriptor queue of its bank, which the descriptor
+bypasses when that queue is empty. Beats after the tuple are accepted and dropped, since the packet body is already
 in the buffer that ``tuser`` names.
 
-At the top, each partition output lands in one of four slots, the one of the bank that
-hash[1:0] selects, so a descriptor whose bank is busy never holds back one for another bank. A round-robin arbiter in front of every bank chooses among the four ports' slots. The bank reads the flow's set, compares the sequence number
+The partition sends a descriptor only with a credit of its bank, which hash[1:0] selects, and
+at the top it lands in one of two entries that its port has for that bank, so a descriptor whose
+bank is busy never holds back one for another bank. A round-robin arbiter in front of every bank
+chooses among the four ports' landing entries, and each grant returns a credit. The bank reads the flow's set, compares the sequence number
 with the flow's expected number, and then either delivers the descriptor, stages it in a slot
 of the flow's reorder context, or drains staged descriptors behind it. Banks 0 and 1 share
 context store 0 and leave on ``qm0``, and banks 2 and 3 share context store 1 and leave on
@@ -116,7 +118,7 @@ top.
      - 9,687
 
 The top's own logic is about twice the plan's figure, and nothing was added to reach a size. The
-four banks with a two-stage compare, the crossbar's landing slots, the output FIFOs and the
+four banks with a two-stage compare, the crossbar's landing entries, the output FIFOs and the
 counters make it up. With four partitions the block synthesizes to about 112,700 cells before
 placement.
 
@@ -151,7 +153,8 @@ that relies on either.
      - 1R1W
      - 2 per partition
      - ``rss_port``
-     - 128 descriptors, bits [63:0] in one macro and [127:64] in the other
+     - four queues of 32 descriptors, one for each bank, bits [63:0] in one macro and [127:64]
+       in the other
    * - flow table
      - ``fakeregfile_128x64``
      - 1R1W
@@ -264,7 +267,7 @@ testbench measures 16.
      - partition output register
    * - 9
      - ``rss_top``
-     - landing slot of the descriptor's bank
+     - landing entry of the descriptor's bank
    * - 10
      - ``rss_top``
      - bank input register after arbitration
@@ -408,41 +411,53 @@ Crossbar
 ~~~~~~~~
 
 The budget above counts a bank's load over many cycles, so it holds only if a bank can work
-whenever it has a descriptor waiting, whatever the order of banks along the ports. The worst
-order that the workload allows has every port carry four frames of one bank, then four of the
-next, with the ports in step. During one such run of 13.4 cycles the three on-time ports offer
-12 descriptors to one bank, 0.9 a cycle against its capacity of 0.57, while the late port's run
-is on another bank.
+whenever it has a descriptor waiting, whatever the order of banks along the ports. Under the
+workload every port carries each flow once in 64 frames. The worst order puts a bank's 16 flows
+in a row on every port, with the ports in step: 16 frames of bank 0, then 16 of bank 1, of bank 2
+and of bank 3. Where the order changes between rounds, a round that ends with one bank's flows
+can be followed by one that begins with them, so the longest run of one bank is 32 frames.
 
-If a port offered only its oldest descriptor, the ports would wait on that bank together and
-take their turns in step, and the block could take no more than about one descriptor a cycle.
-Each port therefore has a landing slot for every bank and one skid entry. A port is held while
-its slot and its skid entry both hold descriptors for one bank, so in a run of four it goes on
-to the next bank once that bank has taken three of them, and the fourth waits in the slot. The
-bank's input register and spare entry and the port's FIFO take up the rest of the run, and the
-ports drift out of step instead of waiting on one bank together. Over a round of 16 frames a
-port (53.8 cycles) each bank then carries 16 descriptors, 0.30 a cycle, which is the load in the
-table above.
+During a run of 16 (53.8 cycles) the three on-time ports offer 48 descriptors to one bank and the
+late port, about ten frames behind, six more. That is 1.0 a cycle against the bank's capacity
+of 0.57, so about 23 descriptors wait by the end of the run. A crossbar that offered each port's
+oldest descriptor, or held a port until its bank had taken most of a run, would keep the other
+three banks waiting with it. The ports would then move through their runs on one bank together,
+and the block could take little more than one descriptor a cycle, against the 1.19 offered.
 
-.. list-table:: Crossbar, same order and load
+Each partition therefore keeps a queue of 32 entries for every bank and sends a descriptor only
+with a credit of its bank. The top has two landing entries for each port and bank, and each
+grant returns the credit. The descriptors that wait for a busy bank stay in their ports' queues
+of that bank, while the ports go on sending the next bank's descriptors from their other queues.
+A credit's round trip is five cycles, so one port can send 0.4 descriptors a cycle to one bank.
+Over a round of 64 frames a port (215 cycles) each bank carries 64 descriptors, 0.30 a cycle,
+which is the load in the table above.
+
+.. list-table:: Crossbar, runs of one bank with one port late
    :header-rows: 1
 
    * - resource
      - capacity
      - demand
-   * - landing slots of one bank, over a round
-     - 0.57 per cycle (the bank's)
-     - 16 / 53.8 = 0.30 per cycle
-   * - a port's FIFO during a hold of three grants, at most 12 turns of the bank's arbiter
-     - 128 entries
-     - one entry in 3.36 cycles
+   * - one bank, over a round
+     - 0.57 per cycle
+     - 64 / 215 = 0.30 per cycle
+   * - a port's credits of one bank
+     - 0.4 per cycle
+     - one descriptor in 3.36 cycles, 0.30 per cycle
+   * - a port's queue of one bank, run of 16
+     - 24 entries before ``rx_tready`` falls
+     - about 8 waiting at the end of the run
+   * - a port's queue of one bank, run of 32
+     - 24 entries
+     - about 17 (107.5 cycles, 118 offered, 61 taken)
 
-The ``skewed_spray`` bench run measures this order with one port
-late. After a refusal of 1,000 cycles with one port 250 cycles late, the backlog is gone 1,172
-cycles later and every port takes 200 Gb/s (1.19 descriptors a cycle). With one port 700
-cycles late and no refusal every port holds 200 Gb/s. Offered at the ports' full rate with one
-port 90 cycles late, the block takes 2.0 descriptors a cycle, and the slowest port 336 Gb/s,
-which is the partitions' own hash rate.
+The ``bank_runs`` bench run measures the order with runs of 16 and one port late. From reset,
+with one port 241 cycles late and no refusal, every port holds 200 Gb/s over ten windows of
+2,016 cycles. After a refusal of 1,200 cycles with one port 250 cycles late, the backlog is gone
+1,502 cycles later, and every port then takes 200 Gb/s (1.19 descriptors a cycle). The ``skewed_spray`` run, with runs of four, recovers from a
+refusal of 1,000 cycles in 1,068 cycles. Offered at the ports' full rate with one port 90 cycles
+late, the block takes 2.0 descriptors a cycle, and the slowest port 336 Gb/s, which is the
+partitions' own hash rate.
 
 Workload
 ~~~~~~~~
@@ -632,7 +647,7 @@ clocked pin against ``clk``.
      - 5.5 ns
      -
      -
-   * - ``desc_ready``
+   * - ``desc_credit``
      - 400 ps
      - 5.5 ns
      -
@@ -667,19 +682,19 @@ Partition boundary
 ~~~~~~~~~~~~~~~~~~
 
 The partition output register (cycle 8) drives ``desc_data`` and ``desc_valid`` straight to
-the top's landing slots and skid entry (cycle 9), through nothing but the slots' input
-multiplexer. Bits [65:64] of ``desc_data`` also choose the slot that marks the descriptor valid,
-but they reach no clock-gate enable, because an arriving descriptor is written into every free
-slot. ``desc_ready`` comes back from the top flop that says the skid entry is empty.
-Each of these is a one-cycle path between two levels, and its 1,000 ps is split as below. The
-skew term is the block's skew limit, since the two registers are on different levels' trees.
+the top's landing entries (cycle 9), through nothing but the entries' input multiplexer. Bits
+[65:64] of ``desc_data`` also choose the bank whose count takes the descriptor, but they reach
+no clock-gate enable, because an arriving descriptor is written into every entry of its port
+that can take it. ``desc_credit`` comes back from the top's credit flops. Each of these is a
+one-cycle path between two levels, and its 1,000 ps is split as below. The skew term is the
+block's skew limit, since the two registers are on different levels' trees.
 
 .. list-table::
    :header-rows: 1
 
    * - share of the cycle
      - ``desc_data``, ``desc_valid``
-     - ``desc_ready``
+     - ``desc_credit``
    * - driving level, register clock pin to the boundary pin
      - 350 ps (partition)
      - 300 ps (top)
@@ -694,10 +709,9 @@ skew term is the block's skew limit, since the two registers are on different le
      - 30 ps
 
 The descriptor's receiving side gets the larger share because its 130 wires end on registers
-spread along the strip among the crossbar buses. ``desc_ready`` gives the larger share to the
-partition, where it fans out to the load enable of the 128-bit output register and to the FIFO
-read. The partition's SDC therefore sets 620 ps outside ``desc_data`` and ``desc_valid`` (the
-top's 520 ps and the skew) and 400 ps outside ``desc_ready`` (the top's 300 ps and the skew).
+spread along the strip among the crossbar buses. ``desc_credit`` ends on the partition's credit
+counts. The partition's SDC therefore sets 620 ps outside ``desc_data`` and ``desc_valid`` (the
+top's 520 ps and the skew) and 400 ps outside ``desc_credit`` (the top's 300 ps and the skew).
 The top is timed through the partition's Liberty, and the flat timing script checks each path
 end to end on both netlists with their parasitics.
 
@@ -1012,7 +1026,7 @@ a 2:1 rectangle with a band of 108.2 um (first placement). The plan's estimate w
    * - south
      - ``rx_``, on M5
    * - north
-     - ``desc_data``, ``desc_valid``, ``desc_ready``, ``clk``, ``rst_n``, ``port_id``,
+     - ``desc_data``, ``desc_valid``, ``desc_credit``, ``clk``, ``rst_n``, ``port_id``,
        ``scan_en``, on M5
    * - west
      - ``ring_in``, ``ring_ready_in``, ``ring_clk``, ``ring_rst_n``, ``scan_in``, on M4
@@ -1031,9 +1045,9 @@ macros, whose M4 obstructions reach the core edge.
 Each bank sits above the partition with its number. Its two flow macros face one column and its
 slot macro the next, all against the north edge. The two banks of a pair are mirrored about
 their context store (6.08 x 16.8 um), which stands at the pair's centre with its pins towards
-the lower bank. Every partition's 130 wires (descriptor, valid and ready) reach its four landing
-slots and through them all four banks, so any cut between banks carries at least about 520 of
-them, and more where the placer keeps a port's slots near the partition. The crossbar buses may
+the lower bank. Every partition's 133 wires (descriptor, valid and credits) reach its landing
+entries and through them all four banks, so any cut between banks carries at least about 520 of
+them, and more where the placer keeps a port's entries near the partition. The crossbar buses may
 cross the macros on the layers above M4, where the macro obstructions stop, as well as the strip
 below them. No layer is assigned to them, and the top's global route of the present RTL finds
 room with no overflow on M2 to M7 (run record Build of the crossbar slots and the ring
@@ -1196,6 +1210,13 @@ pins only. Its runs are chosen with ``+test=NAME``, and all of them together tak
      - random traffic, skew and back-pressure over many flows, some crossing the wrap of the
        sequence number, with every descriptor leaving once and each flow in the order that
        the Interface gives
+   * - ``skewed_spray``
+     - 64 flows rotated over the ports round by round, so that every port carries four frames of
+       one bank in a row, in step, with one port late: recovery from a refusal, one port far
+       behind, and the ports' full rate
+   * - ``bank_runs``
+     - the same flows with every port carrying 16 frames of one bank in a row, in step, with one
+       port late: no refusal, then recovery from a refusal
 
 Two Murphi models check the reorder rules, and ``make model`` runs them outside CI. The
 message model follows whole descriptors of flows sprayed over two ports, with the window,

@@ -3135,6 +3135,7 @@ module rss_tb;
     int skew_first_round = 0;
     longint skew_start = 0;
     real skew_cycles_per_frame = 3.36;
+    int skew_window = 2016;
     bit skew_back_to_back = 1'b0;
     bit skew_bank_runs = 1'b0;
     int skew_delay [4];
@@ -3176,19 +3177,21 @@ module rss_tb;
       return skew_start + longint'($floor(index * skew_cycles_per_frame)) + skew_delay[p];
     endfunction
 
+    function automatic void skew_queue(rx_packet pk, int p, int index);
+      pk.earliest = skew_due(p, index);
+      register_packet(pk, 1'b1);
+      push_packet(pk, 1'b0);
+      skew_sent[p].push_back(pk);
+    endfunction
+
     function automatic void skew_generate_round();
-      rx_packet pk;
       int f;
       int index;
       for (int p = 0; p < 4; p++)
         for (int j = 0; j < 16; j++) begin
           f = ((p - skew_round) % 4 + 4) % 4 + 4 * j;
           index = 16 * (skew_round - skew_first_round) + j;
-          pk = min_packet(skew_flow[f], skew_round, p);
-          pk.earliest = skew_due(p, index);
-          register_packet(pk, 1'b1);
-          push_packet(pk, 1'b0);
-          skew_sent[p].push_back(pk);
+          skew_queue(min_packet(skew_flow[f], skew_round, p), p, index);
         end
       skew_round++;
       for (int f = 0; f < 64; f++) flows[skew_flow[f]].next_seq = skew_round;
@@ -3258,21 +3261,20 @@ module rss_tb;
       return peak;
     endfunction
 
-    task automatic test_skewed_spray();
-      int late_port;
-      int late_cycles;
-      int refusal_cycles;
-      int recovery_limit;
-      int window;
-      int windows;
-      longint from;
-      longint recovered;
-      longint released;
-      real gbps;
-      real slowest;
-      real rate;
-      longint frames;
-      int ordered;
+    // Frames that the ports had taken by the given cycle and whose descriptors had not left
+    function automatic int skew_in_flight(longint at);
+      int held;
+      held = 0;
+      for (int p = 0; p < 4; p++)
+        foreach (skew_sent[p][i])
+          if (skew_sent[p][i].t_first >= 0 && skew_sent[p][i].t_first <= at &&
+              (skew_sent[p][i].t_out < 0 || skew_sent[p][i].t_out > at))
+            held++;
+      return held;
+    endfunction
+
+    // Flows, key and tables of skewed_spray and bank_runs
+    task automatic skew_prepare();
       watchdog_cycles = 100000;
       check_staged = 1'b0;
       rss_key = example_key();
@@ -3285,60 +3287,77 @@ module rss_tb;
       program_tables();
       for (int f = 0; f < flows.size(); f++) flow_checked[f] = 1'b1;
       skew_cycles_per_frame = cycles_per_min_frame();
-      window = 2016;
+    endtask
 
-      // Refusal by the queue manager with one port 250 cycles late. The ports must have taken
-      // every frame that was due within recovery_limit cycles, and then keep up.
-      late_port = 1;
-      late_cycles = 250;
-      refusal_cycles = 1000;
+    // Refusal by the queue manager 5,000 cycles into the traffic, with one port late. The ports
+    // must have taken every frame that was due within 3,000 cycles of the release, and then keep up.
+    task automatic skew_refusal_phase(string run, string prefix, int late_port, int late_cycles, int refusal_cycles);
+      int recovery_limit;
+      longint from;
+      longint recovered;
+      longint released;
+      real gbps;
+      real slowest;
+      real rate;
       recovery_limit = 3000;
       void'($value$plusargs("refusal_late_port=%d", late_port));
       void'($value$plusargs("refusal_late_cycles=%d", late_cycles));
       void'($value$plusargs("refusal_cycles=%d", refusal_cycles));
       skew_begin(late_port, late_cycles);
       while (cycle < skew_start + 5000) @(posedge clk);
+
       qm_mode[0] = 1;
       qm_mode[1] = 1;
       wait_cycles(refusal_cycles);
       qm_mode[0] = 0;
       qm_mode[1] = 0;
       released = cycle;
-      note($sformatf("queue manager ready again after %0d cycles, backlog %0d frames", refusal_cycles, skew_backlog_total));
+      note($sformatf("rx%0d %0d cycles late, queue manager ready again after %0d cycles, backlog %0d frames",
+                     late_port, late_cycles, refusal_cycles, skew_backlog_total));
+
+      // Recovery
       recovered = -1;
       while (cycle < released + recovery_limit) begin
         @(posedge clk);
         if (recovered < 0 && skew_backlog_total == 0) recovered = cycle;
+        if ((cycle - released) % 1000 == 0)
+          note($sformatf("backlog %0d frames %0d cycles after the refusal", skew_backlog_total, cycle - released));
       end
       if (recovered < 0) begin
         note($sformatf("backlog still %0d frames (%0d, %0d, %0d and %0d) %0d cycles after the refusal",
                        skew_backlog_total, skew_backlog[0], skew_backlog[1], skew_backlog[2], skew_backlog[3],
                        recovery_limit));
-        figure_at_most("skewed_recovery_cycles", cycle - released + 1, recovery_limit);
+        figure_at_most({prefix, "_recovery_cycles"}, cycle - released + 1, recovery_limit);
       end else begin
-        figure_at_most("skewed_recovery_cycles", recovered - released, recovery_limit);
+        figure_at_most({prefix, "_recovery_cycles"}, recovered - released, recovery_limit);
       end
+
+      // One window after recovery
       for (int p = 0; p < 4; p++) skew_backlog_peak[p] = 0;
       from = cycle;
-      while (cycle < from + window + 8) @(posedge clk);
+      while (cycle < from + skew_window + 8) @(posedge clk);
       slowest = 1.0e9;
       for (int p = 0; p < 4; p++) begin
-        gbps = skew_port_gbps(p, from, from + window);
-        note($sformatf("rx%0d took %0.1f Gb/s of minimum frames in the %0d cycles after recovery", p, gbps, window));
+        gbps = skew_port_gbps(p, from, from + skew_window);
+        note($sformatf("rx%0d took %0.1f Gb/s of minimum frames in the %0d cycles after recovery", p, gbps, skew_window));
         if (gbps < slowest) slowest = gbps;
       end
-      rate = skew_descriptor_rate(from, from + window);
+      rate = skew_descriptor_rate(from, from + skew_window);
       skew_on = 1'b0;
-      $display("FIGURE skewed_descriptors_per_cycle %0g", rate);
-      figure_at_least("skewed_port_gbps_min", slowest, 200.0);
-      figure_at_most("skewed_backlog_after_recovery_max", skew_peak(), 8);
-      wait_delivered(30000, "skewed_spray, after the refusal");
+      $display("FIGURE %0s_descriptors_per_cycle %0g", prefix, rate);
+      figure_at_least({prefix, "_port_gbps_min"}, slowest, 200.0);
+      figure_at_most({prefix, "_backlog_after_recovery_max"}, skew_peak(), 8);
+      wait_delivered(30000, {run, ", after the refusal"});
+    endtask
 
-      // No refusal and port 0 700 cycles late, so that each flow's frame on it comes 13 rounds after
-      // the round's frames on the others. Every 2,016-cycle window is held to 200 Gb/s on every port.
-      late_port = 0;
-      late_cycles = 700;
-      windows = 4;
+    // No refusal, with one port late. After a warm-up of 500 cycles behind the late port's first
+    // frame, every window is held to 200 Gb/s on every port.
+    task automatic skew_late_phase(string run, string prefix, int late_port, int late_cycles, int windows);
+      longint from;
+      real gbps;
+      real slowest;
+      real rate;
+      real window_rate;
       void'($value$plusargs("late_port=%d", late_port));
       void'($value$plusargs("late_cycles=%d", late_cycles));
       void'($value$plusargs("late_windows=%d", windows));
@@ -3346,23 +3365,50 @@ module rss_tb;
       slowest = 1.0e9;
       rate = 1.0e9;
       for (int w = 0; w < windows; w++) begin
-        from = skew_start + late_cycles + 500 + w * window;
-        while (cycle < from + window + 8) @(posedge clk);
+        from = skew_start + late_cycles + 500 + w * skew_window;
+        while (cycle < from + skew_window + 8) @(posedge clk);
         for (int p = 0; p < 4; p++) begin
-          gbps = skew_port_gbps(p, from, from + window);
+          gbps = skew_port_gbps(p, from, from + skew_window);
           if (gbps < slowest) slowest = gbps;
         end
-        if (skew_descriptor_rate(from, from + window) < rate) rate = skew_descriptor_rate(from, from + window);
-        note($sformatf("rx%0d %0d cycles late: window %0d, %0.1f Gb/s on the slowest port so far, %0.3f descriptors a cycle, backlog %0d frames",
-                       late_port, late_cycles, w, slowest, skew_descriptor_rate(from, from + window), skew_backlog_total));
+        window_rate = skew_descriptor_rate(from, from + skew_window);
+        if (window_rate < rate) rate = window_rate;
+        note($sformatf("rx%0d %0d cycles late: window %0d, %0.1f Gb/s on the slowest port so far, %0.3f descriptors a cycle, backlog %0d frames, %0d taken and not delivered",
+                       late_port, late_cycles, w, slowest, window_rate, skew_backlog_total, skew_in_flight(from + skew_window)));
       end
       skew_on = 1'b0;
-      $display("FIGURE skewed_late_descriptors_per_cycle %0g", rate);
-      figure_at_least("skewed_late_port_gbps_min", slowest, 200.0);
-      figure_at_most("skewed_late_backlog_max", skew_peak(), 8);
-      wait_delivered(30000, "skewed_spray, port far behind");
+      $display("FIGURE %0s_late_descriptors_per_cycle %0g", prefix, rate);
+      figure_at_least({prefix, "_late_port_gbps_min"}, slowest, 200.0);
+      figure_at_most({prefix, "_late_backlog_max"}, skew_peak(), 8);
+      wait_delivered(30000, {run, ", no refusal"});
       note($sformatf("%0d descriptors, %0d staged", delivered_total, staged_count));
-      if (staged_count == 0) fail("skewed_spray staged no descriptor, so the late port tested nothing");
+      if (staged_count == 0) fail({run, " staged no descriptor, so the late port tested nothing"});
+    endtask
+
+    task automatic skew_check_order(string run, string prefix);
+      int ordered;
+      ordered = 0;
+      for (int f = 0; f < 64; f++)
+        if (delivered_in_order(skew_flow[f])) ordered++;
+        else fail($sformatf("flow %0d: %0d of %0d descriptors, not all in sequence order", f,
+                            flow_received[skew_flow[f]].size(), flows[skew_flow[f]].next_seq));
+      figure_at_least({prefix, "_flows_in_order"}, ordered, 64);
+      check_counters(run);
+    endtask
+
+    task automatic test_skewed_spray();
+      int late_port;
+      int late_cycles;
+      real gbps;
+      real slowest;
+      real rate;
+      longint frames;
+      skew_prepare();
+      skew_refusal_phase("skewed_spray", "skewed", 1, 250, 1000);
+
+      // Port 0 700 cycles late, so that each flow's frame on it comes 13 rounds after the round's
+      // frames on the others
+      skew_late_phase("skewed_spray", "skewed", 0, 700, 4);
 
       // Frames back to back, limited only by rx_tready, with port 2 90 cycles late. A port's rate
       // is bounded by both what it took and what left for it, as in the workload.
@@ -3396,13 +3442,7 @@ module rss_tb;
       wait_delivered(30000, "skewed_spray, back to back");
       skew_back_to_back = 1'b0;
 
-      ordered = 0;
-      for (int f = 0; f < 64; f++)
-        if (delivered_in_order(skew_flow[f])) ordered++;
-        else fail($sformatf("flow %0d: %0d of %0d descriptors, not all in sequence order", f,
-                            flow_received[skew_flow[f]].size(), flows[skew_flow[f]].next_seq));
-      figure_at_least("skewed_flows_in_order", ordered, 64);
-      check_counters("skewed_spray");
+      skew_check_order("skewed_spray", "skewed");
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -3412,151 +3452,30 @@ module rss_tb;
     // Round k carries numbers 4k to 4k + 3 of every flow, number 4k + p on port p, and every port
     // sends the 64 flows of the round in increasing f
     function automatic void bank_runs_generate_round();
-      rx_packet pk;
       int index;
       for (int p = 0; p < 4; p++)
         for (int f = 0; f < 64; f++) begin
           index = 64 * (skew_round - skew_first_round) + f;
-          pk = min_packet(skew_flow[f], 4 * skew_round + p, p);
-          pk.earliest = skew_due(p, index);
-          register_packet(pk, 1'b1);
-          push_packet(pk, 1'b0);
-          skew_sent[p].push_back(pk);
+          skew_queue(min_packet(skew_flow[f], 4 * skew_round + p, p), p, index);
         end
       skew_round++;
       for (int f = 0; f < 64; f++) flows[skew_flow[f]].next_seq = 4 * skew_round;
     endfunction
 
-    // Frames that the ports had taken by the given cycle and whose descriptors had not left
-    function automatic int skew_in_flight(longint at);
-      int held;
-      held = 0;
-      for (int p = 0; p < 4; p++)
-        foreach (skew_sent[p][i])
-          if (skew_sent[p][i].t_first >= 0 && skew_sent[p][i].t_first <= at &&
-              (skew_sent[p][i].t_out < 0 || skew_sent[p][i].t_out > at))
-            held++;
-      return held;
-    endfunction
-
     task automatic test_bank_runs();
-      int late_port;
-      int late_cycles;
-      int refusal_cycles;
-      int recovery_limit;
-      int window;
-      int windows;
-      longint from;
-      longint recovered;
-      longint released;
-      real gbps;
-      real slowest;
-      real rate;
-      int ordered;
-      watchdog_cycles = 100000;
-      check_staged = 1'b0;
-      rss_key = example_key();
-      word_limit = 8;
-      choose_spread_flows();
-      for (int f = 0; f < 64; f++)
-        if (int'(flows[skew_flow[f]].hash[1:0]) != f / 16) fail($sformatf("bench: flow %0d is not in bank %0d", f, f / 16));
-      need_flow_words();
-      program_key(rss_key);
-      program_tables();
-      for (int f = 0; f < flows.size(); f++) flow_checked[f] = 1'b1;
-      skew_cycles_per_frame = cycles_per_min_frame();
+      skew_prepare();
       skew_bank_runs = 1'b1;
-      window = 2016;
 
-      // Refusal by the queue manager with one port late by about four frames of every flow. The
-      // ports must have taken every frame that was due within recovery_limit cycles, and then keep up.
-      late_port = 1;
-      late_cycles = 250;
-      refusal_cycles = 1200;
-      recovery_limit = 3000;
-      void'($value$plusargs("refusal_late_port=%d", late_port));
-      void'($value$plusargs("refusal_late_cycles=%d", late_cycles));
-      void'($value$plusargs("refusal_cycles=%d", refusal_cycles));
-      skew_begin(late_port, late_cycles);
-      while (cycle < skew_start + 5000) @(posedge clk);
-      qm_mode[0] = 1;
-      qm_mode[1] = 1;
-      wait_cycles(refusal_cycles);
-      qm_mode[0] = 0;
-      qm_mode[1] = 0;
-      released = cycle;
-      note($sformatf("rx%0d %0d cycles late, queue manager ready again after %0d cycles, backlog %0d frames",
-                     late_port, late_cycles, refusal_cycles, skew_backlog_total));
-      recovered = -1;
-      while (cycle < released + recovery_limit) begin
-        @(posedge clk);
-        if (recovered < 0 && skew_backlog_total == 0) recovered = cycle;
-        if ((cycle - released) % 1000 == 0)
-          note($sformatf("backlog %0d frames %0d cycles after the refusal", skew_backlog_total, cycle - released));
-      end
-      if (recovered < 0) begin
-        note($sformatf("backlog still %0d frames (%0d, %0d, %0d and %0d) %0d cycles after the refusal",
-                       skew_backlog_total, skew_backlog[0], skew_backlog[1], skew_backlog[2], skew_backlog[3],
-                       recovery_limit));
-        figure_at_most("bank_runs_recovery_cycles", cycle - released + 1, recovery_limit);
-      end else begin
-        figure_at_most("bank_runs_recovery_cycles", recovered - released, recovery_limit);
-      end
-      for (int p = 0; p < 4; p++) skew_backlog_peak[p] = 0;
-      from = cycle;
-      while (cycle < from + window + 8) @(posedge clk);
-      slowest = 1.0e9;
-      for (int p = 0; p < 4; p++) begin
-        gbps = skew_port_gbps(p, from, from + window);
-        note($sformatf("rx%0d took %0.1f Gb/s of minimum frames in the %0d cycles after recovery", p, gbps, window));
-        if (gbps < slowest) slowest = gbps;
-      end
-      rate = skew_descriptor_rate(from, from + window);
-      skew_on = 1'b0;
-      $display("FIGURE bank_runs_descriptors_per_cycle %0g", rate);
-      figure_at_least("bank_runs_port_gbps_min", slowest, 200.0);
-      figure_at_most("bank_runs_backlog_after_recovery_max", skew_peak(), 8);
-      wait_delivered(30000, "bank_runs, after the refusal");
+      // No refusal, as the first traffic after reset. With port 3 241 cycles late the ports can
+      // fall into step on one bank, and the port FIFOs then take about 12,000 cycles to fill, so
+      // the windows run past 20,000 cycles.
+      skew_late_phase("bank_runs", "bank_runs", 3, 241, 10);
 
-      // No refusal. The ports can fall into step on one bank long after the start, and the port
-      // FIFOs then take thousands of cycles to fill, so the windows run past 16,000 cycles.
-      late_port = 3;
-      late_cycles = 250;
-      windows = 8;
-      void'($value$plusargs("late_port=%d", late_port));
-      void'($value$plusargs("late_cycles=%d", late_cycles));
-      void'($value$plusargs("late_windows=%d", windows));
-      skew_begin(late_port, late_cycles);
-      slowest = 1.0e9;
-      rate = 1.0e9;
-      for (int w = 0; w < windows; w++) begin
-        from = skew_start + late_cycles + 500 + w * window;
-        while (cycle < from + window + 8) @(posedge clk);
-        for (int p = 0; p < 4; p++) begin
-          gbps = skew_port_gbps(p, from, from + window);
-          if (gbps < slowest) slowest = gbps;
-        end
-        if (skew_descriptor_rate(from, from + window) < rate) rate = skew_descriptor_rate(from, from + window);
-        note($sformatf("rx%0d %0d cycles late: window %0d, %0.1f Gb/s on the slowest port so far, %0.3f descriptors a cycle, backlog %0d frames, %0d taken and not delivered",
-                       late_port, late_cycles, w, slowest, skew_descriptor_rate(from, from + window), skew_backlog_total,
-                       skew_in_flight(from + window)));
-      end
-      skew_on = 1'b0;
-      $display("FIGURE bank_runs_late_descriptors_per_cycle %0g", rate);
-      figure_at_least("bank_runs_late_port_gbps_min", slowest, 200.0);
-      figure_at_most("bank_runs_late_backlog_max", skew_peak(), 8);
-      wait_delivered(30000, "bank_runs, no refusal");
+      // Refusal with port 1 late by about four frames of every flow
+      skew_refusal_phase("bank_runs", "bank_runs", 1, 250, 1200);
       skew_bank_runs = 1'b0;
-      note($sformatf("%0d descriptors, %0d staged", delivered_total, staged_count));
-      if (staged_count == 0) fail("bank_runs staged no descriptor, so the late port tested nothing");
 
-      ordered = 0;
-      for (int f = 0; f < 64; f++)
-        if (delivered_in_order(skew_flow[f])) ordered++;
-        else fail($sformatf("flow %0d: %0d of %0d descriptors, not all in sequence order", f,
-                            flow_received[skew_flow[f]].size(), flows[skew_flow[f]].next_seq));
-      figure_at_least("bank_runs_flows_in_order", ordered, 64);
-      check_counters("bank_runs");
+      skew_check_order("bank_runs", "bank_runs");
     endtask
 
     // ---------------------------------------------------------------------------------------------
