@@ -55,7 +55,7 @@ set_output_delay {*}$core -min 0 [get_ports rx_tready]
 # Descriptor stream to the landing entries at the top
 # Each path is one core cycle between the levels, less 100 ps of skew between their trees.
 # desc_data and desc_valid get 350 ps from the output register to the pin, and the top 520 ps
-# into its landing entries. desc_credit gets 300 ps from its flop at the top, and 600 ps here
+# into its landing entries. desc_credit gets 300 ps from its flop at the top, and 570 ps here
 # for the credit count.
 set desc_outputs [get_ports {desc_data[*] desc_valid}]
 set_output_delay {*}$core -max 620 $desc_outputs

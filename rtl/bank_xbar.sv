@@ -86,12 +86,12 @@ module bank_xbar (
   end
 
   // Credits back to the ports
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_credit <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        for (int b = 0; b < 4; b++) begin
+  for (genvar p = 0; p < 4; p++) begin : g_credit
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          port_credit[p][b] <= 1'b0;
+        end else begin
           port_credit[p][b] <= grant[b][p];
         end
       end

@@ -25,12 +25,10 @@ module desc_fifo (
   localparam int CREDITS   = 2;
 
   logic [7:0]       unsorted;
-  logic [7:0]       unsorted_next;
   logic [1:0]       in_bank;
   logic [3:0][4:0]  write_pointer;
   logic [3:0][4:0]  read_pointer;
   logic [3:0][5:0]  stored;
-  logic [3:0][5:0]  stored_next;
   logic [3:0][1:0]  credit;
   logic [3:0]       eligible;
   logic [3:0]       written;
@@ -55,23 +53,21 @@ module desc_fifo (
   assign in_bank = in_desc[65:64];
 
   // Packets inside the partition that have no queue yet
-  assign unsorted_next = unsorted + {7'd0, packet_start} - {7'd0, in_valid};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unsorted <= 8'd0;
     end else begin
-      unsorted <= unsorted_next;
+      unsorted <= unsorted + {7'd0, packet_start} - {7'd0, in_valid};
     end
   end
 
   // Space: every queue must hold every packet still being parsed, with room for those that
-  // rx_tready lets in before it falls.
+  // rx_tready lets in before it falls. The sum can rise by at most one in a cycle, so the
+  // registered counts are held one entry lower, which keeps the bank choice off this path.
   for (genvar b = 0; b < 4; b++) begin : g_room
-    assign written[b]     = write_issue & (in_bank == 2'(b));
-    assign sent[b]        = (read_issue & (read_bank == 2'(b))) | (bypass & (in_bank == 2'(b)));
-    assign stored_next[b] = stored[b] + {5'd0, written[b]} - {5'd0, read_issue & (read_bank == 2'(b))};
-    assign room[b]        = ({2'd0, stored_next[b]} + unsorted_next) <= 8'(DEPTH - THRESHOLD);
+    assign written[b] = write_issue & (in_bank == 2'(b));
+    assign sent[b]    = (read_issue & (read_bank == 2'(b))) | (bypass & (in_bank == 2'(b)));
+    assign room[b]    = ({2'd0, stored[b]} + unsorted) <= 8'(DEPTH - THRESHOLD - 1);
   end
 
   assign space_next = &room;
@@ -143,7 +139,9 @@ module desc_fifo (
         end
         credit[b] <= credit[b] - {1'b0, sent[b]} + {1'b0, desc_credit[b]};
       end
-      stored      <= stored_next;
+      for (int b = 0; b < 4; b++) begin
+        stored[b] <= stored[b] + {5'd0, written[b]} - {5'd0, read_issue & (read_bank == 2'(b))};
+      end
       read_flight <= read_issue;
       if (read_issue) begin
         last_bank <= read_bank;

@@ -55,7 +55,7 @@ module reset_xcheck_tb;
     .rx_tready      (rx_tready[0]),
     .desc_data      (qm0_desc),
     .desc_valid     (qm_valid[0]),
-    .desc_ready     (1'b1),
+    .desc_credit    (4'b0000),
     .ring_in        ('0),
     .ring_ready_in  (1'b1),
     .ring_out       (ring_out),
