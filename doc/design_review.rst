@@ -565,8 +565,8 @@ X3 and X4 were gaps of the documents that the RTL already handled.
        and the round-robin arbiter kept them in step. The block took 0.94 descriptors a cycle
        against 1.19, and after a refusal of 1,000 cycles the backlog grew without end.
      - high
-     - A landing slot per bank and port, with one skid entry a port (Bank pipeline, Crossbar).
-       The throughput budget counts the crossbar (Specification, Throughput, Crossbar).
+     - A landing slot per bank and port, with one skid entry a port. It still held the ports in
+       step on runs of 16 frames of one bank (Q1), and the per-bank queues replace it.
      - ``skewed_spray`` (recovery, 200 Gb/s with one port 700 cycles late, 336 Gb/s back to
        back)
    * - X2
@@ -612,12 +612,103 @@ X3 and X4 were gaps of the documents that the RTL already handled.
        the slot. A port is held while its slot and skid entry both hold descriptors of one
        bank, so it goes on only after three of a run of four were taken.
      - low
-     - The budget is restated with the bank's input entries and the port FIFO taking up the run.
+     - The budget was restated for runs of four. It now counts runs of 16 and 32 (Q1).
      - ``skewed_spray``
    * - X8
      - The ports' own limit is 3.36 / 2 = 1.68 times the required rate, not 1.67.
      - low
      - Corrected.
+     -
+
+Review of the per-bank queues
+-----------------------------
+
+The landing slots of X1 still held the ports below 200 Gb/s when every port carried 16 frames of
+one bank in a row (Q1). The fix moves the queueing into the partition. The RTL and the documents
+of the change were then read against each other, the FIFO and the crossbar were simulated alone
+with random traffic, runs of one bank and core resets that reach the two levels one cycle apart
+(100,000 cycles for each of six seeds, no loss, repeat or reorder), and both were timed after a
+synthesis of their own (Q2 to Q10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Q1
+     - Every port carries 16 frames of bank 0, then 16 of bank 1, of bank 2 and of bank 3, in
+       step, with one port late. A port was held while its slot and skid entry held descriptors
+       of one bank, so it went on only after 15 of a run were taken, and the ports moved through
+       their runs together. The block took about 1.15 descriptors a cycle against 1.19, and the
+       backlog after a refusal never drained.
+     - high
+     - Four queues of 32 entries a bank in the partition's FIFO, two credits a bank, and two
+       landing entries per port and bank at the top (Bank pipeline, Crossbar). The budget counts
+       runs of 16 and 32 (Specification, Throughput, Crossbar).
+     - ``bank_runs`` (no refusal from reset, then recovery from a refusal)
+   * - Q2
+     - The space check for ``rx_tready`` added the next cycle's queue counts, so the bank choice
+       lay on its path. After the partition's clock stage it was the worst path, at 0.5 ps.
+     - high
+     - The check reads the registered counts and holds them one entry lower, since the sum
+       rises by at most one a cycle.
+     - the partition's timing at sign-off
+   * - Q3
+     - The four-state reset check did not compile. Icarus refused two variable indices into a
+       two-dimensional packed array, and its partition still named ``desc_ready``.
+     - high
+     - The credit flops are written in generate loops, and the check's partition takes
+       ``desc_credit``.
+     - ``make reset-xcheck``
+   * - Q4
+     - The requirements give a 128-deep descriptor FIFO. A port whose packets all go to one bank
+       now holds at most 23 descriptors before ``rx_tready`` falls, where one FIFO held 120.
+     - medium
+     - Kept, because a busy bank must not hold back the others. The Specification states it
+       (Memories).
+     - ``bank_runs``, ``backpressure``
+   * - Q5
+     - The timeout limit was argued from a full 128-entry FIFO. A gap filler now waits behind
+       its bank's queue of 34 entries, and before that at the port while another bank's full
+       queue holds ``rx_tready`` low.
+     - medium
+     - Restated: about 1,090 cycles, inside the smallest limit by a factor of 3.7 (Interface,
+       Contexts and timeout; Bank pipeline).
+     - ``timeout``
+   * - Q6
+     - The crossbar grows from 2,468 to 3,960 flops and from 20 to 32 clock gates in a synthesis
+       of its own, and each ``desc_data`` bit drives 8 registers instead of 5.
+     - medium
+     - The top is synthesized, placed and routed again, and the run record gives its figures.
+     - the top's global route and sign-off
+   * - Q7
+     - A reset pulse that reached the partitions' synchronizers and not the top's would leave
+       credits and counts out of step, and descriptors would be lost or repeated.
+     - low
+     - None in the RTL. ``rst_n`` must be low for longer than three cycles (Integration notes,
+       Resets), and the Bank pipeline repeats the rule.
+     - ``core_reset`` (resets of 4 to 16 cycles)
+   * - Q8
+     - A descriptor that arrives while another bank's read returns goes into its queue and
+       leaves two cycles later than by the bypass.
+     - low
+     - Counted as contention for the latency bound (Bank pipeline, Crossbar).
+     - ``latency``
+   * - Q9
+     - The Interface gave no rule for the partition's credits, which a verifier of the
+       hardened partition needs.
+     - low
+     - Added to the pins of ``rss_port``.
+     -
+   * - Q10
+     - The partition's SDC comment gave ``desc_credit`` 600 ps inside the partition, the
+       Specification 570.
+     - low
+     - Corrected to 570.
      -
 
 Findings of the model checking

@@ -161,6 +161,13 @@ partition's number.
      -
      - scan segment of this partition
 
+The partition leaves reset with two credits for each bank, spends one for every descriptor it
+sends with ``desc_valid``, and never sends a descriptor of a bank without a credit. Bits [65:64]
+of ``desc_data`` give the bank. The top holds two landing entries for each partition and bank,
+takes every descriptor that arrives, and returns the credit with ``desc_credit`` when the bank
+takes the descriptor. A descriptor is at the pins for exactly one cycle, and the partition's
+descriptors of one bank arrive in the order of their packets.
+
 Receive streams
 ---------------
 
@@ -183,8 +190,8 @@ where it is packed from lane 0 (``tkeep`` of 0x0000000F means 4 bytes). The firs
      - user bits, carried to the descriptor unchanged
 
 ``rx_tready`` is 0 while the core is in reset, during the flow-table clear that follows it
-(see Resets), and while one of the port's four descriptor queues would have fewer than 8 free
-entries if every packet still being parsed went into it. At
+(see Resets), and while one of the port's four descriptor queues, one of 32 entries for each
+bank, would have fewer than 9 free entries if every packet still being parsed went into it. At
 ``HASH_WIDTH`` 96 it is also 0 for a first beat less than three cycles after the previous first
 beat. Otherwise it is 1, so a port takes one beat each cycle. A port never drops a packet that
 it has accepted. The length field is carried and never checked.
@@ -414,13 +421,14 @@ least once in 2,048 cycles, so a context is released within 2,112 timebase cycle
 age passes the limit (the scan period and the drain command's path).
 
 The limit is the register TIMEOUT of the top node. Its legal range is 4,096 to 1,048,575
-timebase cycles, and it resets to 4,096. The smallest legal value exceeds the time a bank
-takes to empty a full port queue of its own (32 entries and two landing entries). Each of the
-four ports gets at least every fourth turn of a bank's arbiter. With both banks of a pair
-saturated and most descriptors staged, a turn was measured at up to about four bank cycles once
-staging, drains, same-set holds and context-store stalls are counted, so a full queue empties in
-about 550 cycles, and the smallest legal value leaves a factor of seven. A smaller value can
-give false gap flags under load.
+timebase cycles, and it resets to 4,096. The smallest legal value exceeds the time a gap filler
+can wait for its bank. It can wait behind a full queue of its own bank at its port (32 entries
+and two landing entries), and before that at the port while another bank's full queue holds
+``rx_tready`` low. Each of the four ports gets at least every fourth turn of a bank's arbiter.
+With both banks of a pair saturated and most descriptors staged, a turn was measured at up to
+about four bank cycles once staging, drains, same-set holds and context-store stalls are
+counted, so the two waits take about 1,090 cycles, and the smallest legal value leaves a factor
+of 3.7. A smaller value can give false gap flags under load.
 Timestamps are 21 bits wide, so every legal value is far from their wrap.
 
 Output streams

@@ -571,6 +571,14 @@ sets the port's ``desc_credit`` bit for that bank in the next cycle, from a flop
 from a read to the credit's return takes five cycles, so two credits let one port send 0.4
 descriptors a cycle to one bank, more than a port at 200 Gb/s offers.
 
+A core reset clears the queues, the landing entries and the credit flops, and sets every
+credit back to two, so the two sides agree again once both are out of reset. This needs
+``rst_n`` low for longer than three cycles, as the Integration notes require, so that every
+level's synchronizer sees it. A descriptor that arrives in a cycle in which a read returns goes
+into its queue, even when the queue is empty, and leaves two cycles later than by the bypass.
+That happens only when another descriptor was waiting, so it counts as contention for the
+latency bound.
+
 A port's descriptors for one bank keep their order, while a descriptor for a busy bank never
 holds back one for another bank. An arriving descriptor is written into every entry of its port
 that can take it, and it is counted only in its own bank's. This keeps ``desc_data`` off the
@@ -581,8 +589,8 @@ Flow-table clear
 
 From the synchronized release of ``rst_n`` the banks write zero into words 0 to 127 of both flow
 macros of every bank in parallel, one word a cycle. The clear takes 128 cycles. During it and
-during reset, ``rx_tready`` is 0, the banks take nothing, the scan is off and ``top_registers``
-gives no ``core_done``, so a ring access that waits completes after the clear. The descriptor
+during reset, the banks take nothing, the scan is off and ``top_registers``
+gives no ``core_done``, so a ring access that waits completes after the clear. ``rx_tready`` is 0 until the clear ends, so no descriptor reaches the landing entries during it. The descriptor
 slots and the context store are not cleared, because every context starts from an allocation,
 and the active-context masks and the written masks reset to 0.
 
@@ -676,16 +684,18 @@ store's read and write ports and one output stream, and the cost of a turn rises
      - 3.93 to 4.01
      - 2.02
 
-Timeout limit and port FIFOs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timeout limit and port queues
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A gap filler can wait behind a full port FIFO, so the timeout limit must exceed the time that FIFO
-takes to empty. In the worst case every one of its 128 entries is for one bank and the other three
-ports keep that bank busy, so the port gets every fourth turn and its FIFO empties in
-128 x 4 x T cycles, where T is the bank's cycles a turn. The timebase advanced in every cycle of
-the runs above, since no FIFO filled and no stream was refused, so all of those cycles count.
-With T of 3 the FIFO empties in 1,536 cycles, and with the T of 4.0 of the last pattern above
-in about 2,050 cycles. Both are inside the smallest legal limit of 4,096, which covers T up to 8.
+A gap filler can wait behind a full queue of its own bank at its port, so the timeout limit must
+exceed the time that queue takes to empty. In the worst case its 32 entries and the port's two
+landing entries of that bank are full and the other three ports keep the bank busy, so the port
+gets every fourth turn and the queue empties in 34 x 4 x T cycles, where T is the bank's cycles a
+turn. Before that, the gap filler can wait at the port while another bank's full queue holds
+``rx_tready`` low, for as long again. The timebase advanced in every cycle of the runs above,
+since no FIFO filled and no stream was refused, so all of those cycles count. With T of 3 the two
+waits take 816 cycles, and with the T of 4.0 of the last pattern above about 1,090. Both are
+inside the smallest legal limit of 4,096, which covers T up to 15.
 
 Timing
 ------

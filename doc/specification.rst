@@ -174,7 +174,12 @@ that relies on either.
      - ``rss_top``
      - 16 contexts of each of the pair's two banks
 
-The total is 4 x 3 + 14 = 26 macros. Their addresses and words are laid out as follows.
+The total is 4 x 3 + 14 = 26 macros. The descriptor FIFO's 128 entries form four queues of 32,
+one for each bank, so that a busy bank never holds back another bank's descriptors (Throughput,
+Crossbar). A port whose packets all go to one bank therefore holds at most 23 descriptors before
+``rx_tready`` falls, where a single queue of 128 held 120. Under the workload each bank takes a
+quarter of a port's packets, and the four queues hold about 90. Their addresses and words are
+laid out as follows.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +190,9 @@ The total is 4 x 3 + 14 = 26 macros. Their addresses and words are laid out as f
    * - indirection table
      - hash[8:1]
      - entry 2n in [15:0], 2n + 1 in [31:16], half chosen by hash[0]
+   * - descriptor FIFO
+     - {bank, queue pointer[4:0]}
+     - descriptor bits [63:0] in one macro, [121:64] in the other
    * - flow table
      - macro hash[9], word hash[8:2]
      - way 0 in [31:0], way 1 in [63:32], always written as a whole word
@@ -445,17 +453,17 @@ which is the load in the table above.
      - 0.4 per cycle
      - one descriptor in 3.36 cycles, 0.30 per cycle
    * - a port's queue of one bank, run of 16
-     - 24 entries before ``rx_tready`` falls
+     - 23 entries before ``rx_tready`` falls, less the packets being parsed (about 21)
      - about 8 waiting at the end of the run
    * - a port's queue of one bank, run of 32
-     - 24 entries
+     - about 21 entries
      - about 17 (107.5 cycles, 118 offered, 61 taken)
 
 The ``bank_runs`` bench run measures the order with runs of 16 and one port late. From reset,
 with one port 241 cycles late and no refusal, every port holds 200 Gb/s over ten windows of
 2,016 cycles. After a refusal of 1,200 cycles with one port 250 cycles late, the backlog is gone
-1,502 cycles later, and every port then takes 200 Gb/s (1.19 descriptors a cycle). The ``skewed_spray`` run, with runs of four, recovers from a
-refusal of 1,000 cycles in 1,068 cycles. Offered at the ports' full rate with one port 90 cycles
+1,522 cycles later, and every port then takes 200 Gb/s (1.19 descriptors a cycle). The ``skewed_spray`` run, with runs of four, recovers from a
+refusal of 1,000 cycles in 1,089 cycles. Offered at the ports' full rate with one port 90 cycles
 late, the block takes 2.0 descriptors a cycle, and the slowest port 336 Gb/s, which is the
 partitions' own hash rate.
 
