@@ -70,8 +70,7 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=random",
-      "+test=skewed_spray",
-      "+test=bank_runs"
+      "+test=skewed_spray"
     ]
   },
   "spec": "doc/specification.rst",

@@ -649,7 +649,7 @@ synthesis of their own (Q2 to Q10).
      - Four queues of 32 entries a bank in the partition's FIFO, two credits a bank, and two
        landing entries per port and bank at the top (Bank pipeline, Crossbar). The budget counts
        runs of 16 and 32 (Specification, Throughput, Crossbar).
-     - ``bank_runs`` (no refusal from reset, then recovery from a refusal)
+     - ``skewed_spray``, runs of 16 (no refusal from reset, then recovery from a refusal)
    * - Q2
      - The space check for ``rx_tready`` added the next cycle's queue counts, so the bank choice
        lay on its path. After the partition's clock stage it was the worst path, at 0.5 ps.
@@ -670,7 +670,7 @@ synthesis of their own (Q2 to Q10).
      - medium
      - Kept, because a busy bank must not hold back the others. The Specification states it
        (Memories).
-     - ``bank_runs``, ``backpressure``
+     - ``skewed_spray``, ``backpressure``
    * - Q5
      - The timeout limit was argued from a full 128-entry FIFO. A gap filler now waits behind
        its bank's queue of 34 entries, and before that at the port while another bank's full

@@ -459,11 +459,12 @@ which is the load in the table above.
      - about 21 entries
      - about 17 (107.5 cycles, 118 offered, 61 taken)
 
-The ``bank_runs`` bench run measures the order with runs of 16 and one port late. From reset,
-with one port 241 cycles late and no refusal, every port holds 200 Gb/s over ten windows of
+The ``skewed_spray`` bench run measures this order first, with runs of 16 and one port late. From
+reset, with one port 241 cycles late and no refusal, every port holds 200 Gb/s over ten windows of
 2,016 cycles. After a refusal of 1,200 cycles with one port 250 cycles late, the backlog is gone
-1,522 cycles later, and every port then takes 200 Gb/s (1.19 descriptors a cycle). The ``skewed_spray`` run, with runs of four, recovers from a
-refusal of 1,000 cycles in 1,089 cycles. Offered at the ports' full rate with one port 90 cycles
+1,522 cycles later, and every port then takes 200 Gb/s (1.19 descriptors a cycle). The run then
+rotates the same flows over the ports so that every port carries runs of four, and recovers from
+a refusal of 1,000 cycles in 1,088 cycles. Offered at the ports' full rate with one port 90 cycles
 late, the block takes 2.0 descriptors a cycle, and the slowest port 336 Gb/s, which is the
 partitions' own hash rate.
 
@@ -1219,12 +1220,10 @@ pins only. Its runs are chosen with ``+test=NAME``, and all of them together tak
        sequence number, with every descriptor leaving once and each flow in the order that
        the Interface gives
    * - ``skewed_spray``
-     - 64 flows rotated over the ports round by round, so that every port carries four frames of
-       one bank in a row, in step, with one port late: recovery from a refusal, one port far
-       behind, and the ports' full rate
-   * - ``bank_runs``
-     - the same flows with every port carrying 16 frames of one bank in a row, in step, with one
-       port late: no refusal, then recovery from a refusal
+     - 64 flows, with every port carrying 16 frames of one bank in a row, in step, with one port
+       late: no refusal from reset, then recovery from a refusal. Then the same flows rotated
+       over the ports round by round, so that every port carries four frames of one bank in a
+       row: recovery from a refusal, one port far behind, and the ports' full rate
 
 Two Murphi models check the reorder rules, and ``make model`` runs them outside CI. The
 message model follows whole descriptors of flows sprayed over two ports, with the window,

@@ -3127,12 +3127,14 @@ module rss_tb;
 
     // ---------------------------------------------------------------------------------------------
     // skewed_spray: 64 flows, one in each set they use, rotated over the ports round by round so
-    // that every port sends four frames of each bank in turn, in step, with one port late
+    // that every port sends four frames of each bank in turn, in step, with one port late. The run
+    // opens with the bank_runs phases on the same flows.
 
     int skew_flow [64];
     bit skew_on = 1'b0;
     int skew_round = 0;
     int skew_first_round = 0;
+    int skew_next_seq = 0;
     longint skew_start = 0;
     real skew_cycles_per_frame = 3.36;
     int skew_window = 2016;
@@ -3171,8 +3173,9 @@ module rss_tb;
         end
     endfunction
 
-    // Round k carries sequence number k of every flow, and flow f goes to port (k + f) mod 4. A
-    // port sends its 16 flows of the round in increasing f, one frame every skew_cycles_per_frame.
+    // A round carries the next sequence number of every flow, and in round k flow f goes to port
+    // (k + f) mod 4. A port sends its 16 flows of the round in increasing f, one frame every
+    // skew_cycles_per_frame.
     function automatic longint skew_due(int p, int index);
       return skew_start + longint'($floor(index * skew_cycles_per_frame)) + skew_delay[p];
     endfunction
@@ -3191,10 +3194,11 @@ module rss_tb;
         for (int j = 0; j < 16; j++) begin
           f = ((p - skew_round) % 4 + 4) % 4 + 4 * j;
           index = 16 * (skew_round - skew_first_round) + j;
-          skew_queue(min_packet(skew_flow[f], skew_round, p), p, index);
+          skew_queue(min_packet(skew_flow[f], skew_next_seq, p), p, index);
         end
       skew_round++;
-      for (int f = 0; f < 64; f++) flows[skew_flow[f]].next_seq = skew_round;
+      skew_next_seq++;
+      for (int f = 0; f < 64; f++) flows[skew_flow[f]].next_seq = skew_next_seq;
     endfunction
 
     // Paced rounds are made 64 cycles ahead of their schedule. Back-to-back rounds are all due at
@@ -3275,7 +3279,7 @@ module rss_tb;
 
     // Flows, key and tables of skewed_spray and bank_runs
     task automatic skew_prepare();
-      watchdog_cycles = 100000;
+      watchdog_cycles = 150000;
       check_staged = 1'b0;
       rss_key = example_key();
       word_limit = 8;
@@ -3404,6 +3408,11 @@ module rss_tb;
       real rate;
       longint frames;
       skew_prepare();
+
+      // The bank_runs phases come first because their no-refusal phase must be the first traffic
+      // after reset
+      bank_runs_phases("skewed_spray");
+
       skew_refusal_phase("skewed_spray", "skewed", 1, 250, 1000);
 
       // Port 0 700 cycles late, so that each flow's frame on it comes 13 rounds after the round's
@@ -3449,33 +3458,38 @@ module rss_tb;
     // bank_runs: the same 64 flows, each sprayed over the ports in turn, with every port sending
     // the flows in the same order, so that the ports carry 16 frames of each bank in turn, in step
 
-    // Round k carries numbers 4k to 4k + 3 of every flow, number 4k + p on port p, and every port
-    // sends the 64 flows of the round in increasing f
+    // A round carries the next four sequence numbers of every flow, number n of them on port n, and
+    // every port sends the 64 flows of the round in increasing f
     function automatic void bank_runs_generate_round();
       int index;
       for (int p = 0; p < 4; p++)
         for (int f = 0; f < 64; f++) begin
           index = 64 * (skew_round - skew_first_round) + f;
-          skew_queue(min_packet(skew_flow[f], 4 * skew_round + p, p), p, index);
+          skew_queue(min_packet(skew_flow[f], skew_next_seq + p, p), p, index);
         end
       skew_round++;
-      for (int f = 0; f < 64; f++) flows[skew_flow[f]].next_seq = 4 * skew_round;
+      skew_next_seq += 4;
+      for (int f = 0; f < 64; f++) flows[skew_flow[f]].next_seq = skew_next_seq;
     endfunction
 
-    task automatic test_bank_runs();
-      skew_prepare();
+    task automatic bank_runs_phases(string run);
       skew_bank_runs = 1'b1;
 
       // No refusal, as the first traffic after reset. With port 3 241 cycles late the ports can
       // fall into step on one bank, and the port FIFOs then take about 12,000 cycles to fill, so
       // the windows run past 20,000 cycles.
-      skew_late_phase("bank_runs", "bank_runs", 3, 241, 10);
+      skew_late_phase(run, "bank_runs", 3, 241, 10);
 
       // Refusal with port 1 late by about four frames of every flow
-      skew_refusal_phase("bank_runs", "bank_runs", 1, 250, 1200);
+      skew_refusal_phase(run, "bank_runs", 1, 250, 1200);
       skew_bank_runs = 1'b0;
 
-      skew_check_order("bank_runs", "bank_runs");
+      skew_check_order(run, "bank_runs");
+    endtask
+
+    task automatic test_bank_runs();
+      skew_prepare();
+      bank_runs_phases("bank_runs");
     endtask
 
     // ---------------------------------------------------------------------------------------------
