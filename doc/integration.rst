@@ -467,7 +467,7 @@ it, and for an output the latest and the earliest clock to output into 4 fF.
      - 460.9 / 461.4
      - 365.7 / 366.2
 
-.. list-table:: rss_port, model with the parent's derates / routed partition in ps (signed-off partition)
+.. list-table:: rss_port, model with the parent's derates / routed partition in ps (build of a87e2a7)
    :header-rows: 1
 
    * - port, figure
@@ -475,21 +475,21 @@ it, and for an output the latest and the earliest clock to output into 4 fF.
      - TT
      - FF
    * - ``rx_tdata[0]`` setup
-     - -55.0 / -55.0
-     - -54.9 / -54.9
-     - -52.5 / -52.5
-   * - ``desc_ready`` setup
-     - 293.5 / 293.5
-     - 192.8 / 192.8
-     - 138.0 / 138.0
-   * - ``desc_ready`` hold (estimate, ends at a FIFO register file)
-     - 125.2 / 125.2
-     - 117.2 / 117.2
-     - 113.0 / 113.0
+     - -41.6 / -41.6
+     - -47.1 / -47.1
+     - -46.4 / -46.4
+   * - ``desc_credit[2]`` setup
+     - -19.4 / -19.4
+     - -28.7 / -28.7
+     - -32.4 / -32.4
+   * - ``desc_credit[2]`` hold
+     - 127.2 / 127.2
+     - 105.0 / 105.0
+     - 96.1 / 96.1
    * - ``desc_data[0]`` earliest
-     - 304.6 / 304.9
-     - 227.9 / 228.3
-     - 183.4 / 183.8
+     - 282.1 / 282.5
+     - 210.7 / 211.0
+     - 169.4 / 169.9
 
 OpenSTA sets the derates aside while it writes a model, so the views step puts them back. It
 times every arc of the model on the routed level with the long-life derates and without them,

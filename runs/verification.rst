@@ -7,7 +7,10 @@ sections below were first run on the RTL of 10fc27e. The coverage and mutant fig
 again on the RTL of af1e106 (the crossbar's landing slots and the ring handshake's phase) with the
 bench of b66d2b5, which adds ``skewed_spray`` and a sweep in ``core_reset``. That run used
 ``--only lock,design,bench,coverage,mutants`` with ``-j 4`` at the top and ``-j 3`` in the
-partition. Every other run below used ``-j 3`` and its own ``--out`` folder.
+partition. They were run once more on 9d02f90 (the per-bank descriptor queues and credits, and
+the bench whose ``skewed_spray`` run begins with runs of 16 frames of one bank), with ``-j 4``
+at the top and ``-j 3`` in the partition. Every other run below used ``-j 3`` and its own
+``--out`` folder.
 
 Commands
 --------
@@ -24,9 +27,10 @@ Commands
 Coverage
 --------
 
-Both levels pass with margin. The figures are those of af1e106. The top has six more lines and
-one more branch than on 10fc27e, all in the crossbar, and every one of them is covered. The
-uncovered points are the same as before.
+Both levels pass with margin. The figures are those of 9d02f90. The crossbar's and the FIFO's
+new lines and branches are all covered, and the context store's arbitration is now covered too,
+since the runs of one bank make both banks of a pair retry their context read in one cycle. On
+af1e106 the top read 99.627% of lines (1,068 of 1,072) and 98.795% of branches (492 of 498).
 
 .. list-table::
    :header-rows: 1
@@ -36,17 +40,15 @@ uncovered points are the same as before.
      - branches
      - bar
    * - rss_top
-     - 99.627% (1,068 of 1,072)
-     - 98.795% (492 of 498)
+     - 99.811% (1,059 of 1,061)
+     - 99.587% (482 of 484)
      - 90%
    * - rss_port
-     - 100% (424 of 424)
-     - 99.482% (192 of 193)
+     - 100% (420 of 420)
+     - 99.454% (182 of 183)
      - 90%
 
-The uncovered points of the top are the context store's arbitration when both banks of a pair
-retry their context read in one cycle (``context_store.sv`` lines 64, 71 and 72), the carry out
-of the low four bits when a timeout command moves its base (``flow_bank.sv`` lines 796 and 797),
+The uncovered points of the top are the carry out of the low four bits when a timeout command moves its base (``flow_bank.sv`` lines 796 and 797),
 and the parser's tag count for a frame of one beat that ends inside its second VLAN tag
 (``rx_parser.sv`` line 358), which is also the partition's one uncovered branch. No bar is
 missed, so no case was added for them.
@@ -65,12 +67,13 @@ Mutants
      - 18 of 20 (90%, bar 70%)
    * - rss_port
      - 28 of 30 (93.3%, bar 85%), one proved equivalent
-     - 17 of 20 (85%, bar 70%), one proved equivalent
+     - 18 of 20 (90%, bar 70%), one proved equivalent
 
-The figures are the same on 10fc27e and on af1e106, and so are the survivors. The mutants drawn
-on af1e106 carry other numbers and line numbers, given below where they differ. Each survivor
-was read against the RTL. None of them can be caught at the pins by a test that keeps to the
-Interface.
+These are the figures of 9d02f90. On 10fc27e and af1e106 the partition caught 17 of 20 control
+mutants, the other figures were the same, and the one more survivor was in the old FIFO's
+output register, which the per-bank queues replaced. The mutants drawn on af1e106 and 9d02f90
+carry other numbers and line numbers, given below where they differ. Each survivor was read
+against the RTL. None of them can be caught at the pins by a test that keeps to the Interface.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +81,7 @@ Interface.
    * - mutant
      - what it changes
      - why no pin sees it
-   * - top 0, ``ring_node.sv:113`` (af1e106: line 128)
+   * - top 0, ``ring_node.sv:113`` (af1e106 and 9d02f90: line 128)
      - the holding register of port 0's ring node loses its reset
      - the register is loaded on every capture before anything reads it
    * - top 27, ``flow_bank.sv:870``
@@ -89,7 +92,7 @@ Interface.
      - it only lowers the bank FIFO's filling. The output register still finds a descriptor in
        every cycle in which the stream takes one, and a refused stream stops the timebase
        whether the FIFO is full or not
-   * - top 99, port 30, port 93 (af1e106: 94)
+   * - top 99 (9d02f90: 98), port 30 (9d02f90: 31), port 93 (af1e106: 94, 9d02f90: 95)
      - clock gate enables of the key window and the descriptor register held open, and
        ``key_written`` inverted
      - each register then loads the value that it already holds, or the key window settles one
@@ -101,11 +104,7 @@ Interface.
    * - port 11, ``sram_128x64.sv:14``
      - the descriptor FIFO's high register file reads in every cycle
      - the extra reads go to the read data register, which is taken only after an issued read
-   * - port 103 (af1e106: 105), ``desc_fifo.sv:136``
-     - the partition's output register loads while it holds nothing
-     - the data changes only while ``desc_valid`` is low, and the top's landing slots do
-       not take it
-   * - port 97 (af1e106: 102), ``sync_bit.sv:12``
+   * - port 97 (af1e106 and 9d02f90: 102), ``sync_bit.sv:12``
      - a ring node no longer waits for a core access that started before a ring reset
      - see below
 
