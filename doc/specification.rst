@@ -1059,8 +1059,7 @@ entries and through them all four banks, so any cut between banks carries at lea
 them, and more where the placer keeps a port's entries near the partition. The crossbar buses may
 cross the macros on the layers above M4, where the macro obstructions stop, as well as the strip
 below them. No layer is assigned to them, and the top's global route of the present RTL finds
-room with no overflow on M2 to M7 (run record Build of the crossbar slots and the ring
-handshake's phase). The outputs leave north on M7 to the ``qm`` pins above their bank pair.
+room with no overflow on M2 to M7 (run record Clean build of a87e2a7). The outputs leave north on M7 to the ``qm`` pins above their bank pair.
 The ring and scan inputs line up with partition 0's west pins across the end channel, and the
 ring and scan chains pass through the channels from each partition's east edge to the next one's
 west edge.

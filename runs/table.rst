@@ -419,3 +419,44 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - 0 router violations after the 6th iteration
      -
      - Clean build of 20a1394
+   * - repair stage of 3870113 on the routed top of the build of 20a1394
+     - rss_top
+     - repair stage (0 violations after its route of the changed nets, 35.1 min)
+     - 0.0 (estimate)
+     - 0
+     - +7.9 (FF, estimate)
+     -
+     - 0 router violations
+     -
+     - Clean build of a87e2a7
+   * - clean build of a87e2a7, partition
+     - rss_port
+     - GDS, views, sign-off (PASS), every own check passes
+     - +51.4; flat +51.4
+     - 0
+     - +5.6 (sign-off, FF); flat +5.6
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 3,441
+     - Clean build of a87e2a7
+   * - clean build of a87e2a7, top, global route after its repair
+     - rss_top
+     - global route
+     - -25.3 (estimate)
+     - -77
+     - +4.7 (FF, estimate)
+     - 0
+     -
+     - 8,814 (placement)
+     - Clean build of a87e2a7
+   * - clean build of a87e2a7, top, detailed route and repair stage
+     - rss_top
+     - detailed route (0 violations); the repair stage's routes of the changed nets left 18
+       violations, and its route of every net was stopped unfinished, for time
+     -
+     -
+     -
+     -
+     - 0 router violations after the 6th iteration of the detailed route
+     -
+     - Clean build of a87e2a7
