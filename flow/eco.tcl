@@ -305,8 +305,10 @@ proc violation_nets {drc_report} {
 # kept net on the instance of that pin. At the top, a route of the changed nets stopped twice on
 # DRT-1231, each time at a pin of a kept net on a scan register (SDFHx1 pins have an M2 shape
 # beside their access point), and at a different pin the second time: so the routes repeat,
-# up to four of them and 60 minutes in all. Should they fail, every wire goes and the level is
-# routed again from its guides.
+# up to four of them, a new one starting only within 120 minutes of the first. At the top of
+# a87e2a7 the first route stopped on DRT-1231 after 34 minutes and the second kept 18 violations
+# from its 4th iteration to its 20th, after 33 more, so a budget of 60 minutes left no third route.
+# Should they fail, every wire goes and the level is routed again from its guides.
 proc route_pass {log} {
   global report
   if {[catch {tee -file $log [list detailed_route -droute_end_iter 20 -output_drc $report.drc.rpt -verbose 1]} message]} {
@@ -337,7 +339,7 @@ proc nets_to_clear {log message} {
 }
 
 set eco_max_routes 4
-set eco_route_budget_s 3600
+set eco_route_budget_s 7200
 file delete -force $report.drc.rpt
 set start [clock seconds]
 set route 1
