@@ -3,8 +3,10 @@ Clean build of a87e2a7
 
 Both levels were built in a clean clone at a87e2a7 with an empty build folder, on the RTL with
 the per-bank descriptor queues and credits, and the flow of 3870113: the partition to its
-sign-off, the top into its repair stage. The commits after a87e2a7 change only the bench, the
-documents and the records, which no stage reads. Thread counts were pinned as in the make file:
+sign-off, the top into its repair stage. The top's repair stage and every step after it then ran
+again in the same folder at 5e7d806, whose only change to the flow is the repair stage's route
+budget. The other commits after a87e2a7 change only the bench, the documents and the records,
+which no stage reads. Thread counts were pinned as in the make file:
 6 for each stage, 8 for the router and 4 for the partition's sign-off. The steps of
 ``make signoff`` were run one by one, so that the two levels could overlap and the sign-off runs
 could record:
@@ -15,9 +17,14 @@ could record:
    make LEVEL=rss_port backend   &   make LEVEL=rss_top place
    make LEVEL=rss_port own-checks
    signoff run signoff/rss_port.toml --record -j 4   &   make LEVEL=rss_top backend
+   # at 5e7d806
+   make LEVEL=rss_top backend
+   signoff run signoff/rss_top.toml --record -j 8      (from the GDS on, beside the views)
+   the top's own checks, by the make file's recipes, beside the sign-off run
+   signoff run signoff/rss_top.toml -j 6               (with the pending row of its slew miss)
+   make pending-check
 
-The top's backend did not end (below), so its own checks, its sign-off and ``make
-pending-check`` were not reached.
+The first of the top's backend runs did not end (below).
 
 A first start at 2a25097 was stopped in the partition's detailed route. Its clock stage had
 shown the space check of the new FIFO as the partition's worst path (``u_fifo.stored`` to
@@ -166,43 +173,134 @@ a detailed route. The run went on, since global-route parasitics read setup 20 t
 pessimistic against the extraction at this level (``runs/gr_rc_compare.rst``), and the repair
 stage works on the extraction.
 
-The repair stage's setup pass resized 188 cells and added one buffer, and left 6 endpoints
-below its 10 ps margin, led by ``scan_lockup5_u_port0/D`` (RSZ-0062). Its hold pass added 138
-buffers and resized 2 cells. The route of the changed nets then went as follows:
+The first repair stage of this build, at a87e2a7, resized 188 cells for setup and added 138 hold
+buffers, and its routes of the changed nets did not end clean: the first stopped on a pin without
+access (``g_bank[1].u_bank.in_data[86]/D``, DRT-1231) and the second kept 18 violations from its
+4th iteration to its 20th. Its 60 minutes for those routes were then spent, and its route of
+every net was stopped unfinished, for time. 5e7d806 lets a third route start within 120
+minutes, and the stage ran again from the same routed database at that commit, with the same
+thread counts. It repeated the first run up to the end of the second route, count for count.
+
+Repair stage of 5e7d806 on the extraction of the routed top (``6_3_eco.summary.rpt``):
 
 .. list-table::
    :header-rows: 1
+   :widths: 50 50
 
-   * - route
-     - outcome
-   * - 1, the changed nets
-     - 621 and then 27 violations, then stopped on a pin without access
-       (``g_bank[1].u_bank.in_data[86]/D``, DRT-1231)
-   * - 2, with the nets of the violations and of that instance cleared
-     - 655, 45, 25, and then 18 violations in each of its iterations 3 to 19
-   * - 3, every net from its guides
-     - started once the stage's 60 minutes for the routes of changed nets were spent; stopped
-       unfinished, for time
+   * - step
+     - figures
+   * - before the repair
+     - setup -9.8 ps at SS, hold -11.7 ps at FF (TNS -32.4 ps), 20 slew or capacitance misses
+   * - setup and hold repair (estimates)
+     - setup 0.0 ps, hold +10.0 ps at FF; 392 cells added, 190 resized; 1,001 nets changed,
+       335 of them kept rule nets routed without their rule
+   * - route 1, the changed nets
+     - 621 and 27 violations, then DRT-1231 on ``g_bank[1].u_bank.in_data[86]/D``
+   * - route 2, 5 nets cleared
+     - 655, 45, 25, then 18 in every later iteration
+   * - routes 3 and 4, the 11 nets of the 18 violations cleared each time
+     - 90, 30, 22, then 18 in every later iteration; route 4 repeated route 3 exactly
+   * - route of every net from its guides
+     - 16,760, 2,044, 1,507, 50, 23, 22, then 18 after its 6th iteration and every later one;
+       45.6 min, peak 32.8 GB
+   * - stage
+     - 181.3 min of routes, 188 min in all; 18 router violations left
+   * - after the repair, extracted
+     - setup -12.5 ps at SS (TNS -21.8 ps), hold +0.7 ps at FF, 6 slew misses, no clock sink
+       over its limit; SLVT 0.4%
 
-The 18 violations of the second route were 5 shorts, 4 metal spacing, 4 cut spacing and 5
-end-of-line rules, on M6 and V5 (11), M3 (4), M2 (2) and M5 (1). Ten of them lie against the VDD
-or VSS straps, among them ``port_data[221]`` on M3 just above partition 1's north edge, and two
-are shorts between signal nets on M2.
+The 18 violations of the router lie at the same places, with the same nets, after routes 2, 3
+and 4 and after the route of every net, although the nets that they name were cleared before
+each. They are 5 shorts, 4 metal spacing, 4 cut spacing and 5 end-of-line rules on M6 and V5
+(11), M3 (4), M2 (2) and M5 (1). Ten of them lie against the VDD or VSS straps or their via
+stacks, each an overlap of 3 to 4 nm of a signal wire with the edge of a supply shape (for
+example ``port_data[221]``, from partition 1 to the new hold buffer ``hold45362``, on M3 at
+(175.41, 97.45) um), and two are shorts between signal nets on M2. Their cause is not settled.
+Since the route of every net leaves the same 18, the choice of nets that the stage routes again
+is not it.
 
-So the top has no final database in this build. Its swap, final timing, GDS and views, its own
-checks, flat timing across the levels and its sign-off did not run, and ``runs/signoff.csv``
-holds the partition's new row and still the top's row of 63d1946.
+Swap stage: in func mode 54 cells went to SLVT for setup, and setup at SS read 0.0 ps (+8.2 ps at
+the registers, the rest a borrowing lock-up latch) and hold at FF -0.1 ps (TNS -0.2 ps); shift
+mode needed no swap (setup +76.0 ps, hold +3.6 ps at FF). The final timing read the same, with
+6 electrical misses in each mode. GDS and views were written, and the view check passed.
+
+Sign-off of the top
+-------------------
+
+The sign-off command, run with ``--record`` from the GDS on, read SIGNOFF FAIL: 28 checks
+passed, electrical failed, and frozen, antenna, rebuilt, faults and record were not applicable,
+the last because the run wrote its 37 figures to ``runs/signoff.csv``. The bench ran with the
+runs of 16 folded into ``skewed_spray``.
+
+.. code-block:: text
+
+   setup          | 0 ns at SS, port_credit[2]/QN to scan_lockup0_u_port0/D (a borrowing lock-up latch)
+   output setup   | +11.8 ps at SS, u_port3/scan_out[0] to scan_out[0]
+   hold           | +0.7 ps at FF, rx0_tdata[215] to u_port0/rx_tdata[215]; +25.8 ps at SS
+   slew/func/SS   | 6 pins over; worst clkbuf_4_6_0_u_xbar.g_landing[0].g_entry[1].head_clock/A 98.27 ps (at most 90); 101.4 ps at FF, 97.0 ps at TT
+   port_skew/func/SS/clk | 20.8 ps (at most 50); 0 of 287 port registers over
+   slew/func/TT (clocks) | 26.0 ps (at most 45), g_store[0].u_store.age_current/CLK; 0 of 12775 pins over
+   drop/VDD       | 1.19 % (at most 1.5), 8.33 mV at wire42992
+   drop/VSS       | 0.89 % (at most 1.5), 6.21 mV at g_store[1].u_store.u_contexts.u_macro
+   power          | 190 mW at TT on the run test=workload
+   routing        | 0 rule violations, 0 shorts, 0 of 75318 signal nets open
+   drc            | deck of 258 rules on 173 of the die's 861 windows, pass; lvs 7 of 7
+   size           | 41630 cells, buffers and ties aside (at most 51000)
+   die_area_um2   | 82373 (at most 82373)
+   coverage       | 99.8 % lines, 99.6 % branches; mutants 27 of 30 and 18 of 20
+
+The six pins over the transition limit are inputs of the level-4 buffers on the root net of one
+gated clock of the crossbar's landing entries (head of port 0's entry for bank 1); the other 31
+landing clocks stay under it. A scratch run on the swapped database, outside the flow, put the
+root buffers of all 32 landing clocks at SLVT, and the six slews fell by under 1 ps, so the net's
+wire and not its driver sets them. A buffer nearer to those six loads or a new route of the net
+would mend it, and no stage makes either yet. The miss has a row in ``signoff/pending``, and the
+command, run again with that row (``-j 6``, no recording), read OPEN for its electrical check.
+
+The router's 18 violations of the repair stage are not seen by the sign-off command's routing
+check, which reads 0 rule violations and 0 shorts on the same database, and its lvs traced no
+short. Its deck ran on 173 of the die's 861 windows and passed; whether those windows hold the 18
+places was not read. Which reading is right at those places was not settled.
+
+The top's own checks, run by the make file's recipes beside the sign-off run:
+
+.. code-block:: text
+
+   scan-shift-rss_top: PASS 8 chains of 535 to 3239 flops
+   clock-tree-rss_top: MISS insertion / skew clk SS 593.9 / 55.1 ps (limits 590 / 100 ps)
+   trunk-share-rss_top: PASS 93.0% of 23444.0 um of trunk on M6 M7 (limit 90%)
+   slvt-share-rss_top: PASS 0.5% SLVT, 354 of 71338 logic cells (limit 25.0%)
+   flat-timing-rss_top: MISS func SS setup WNS -1.1 ps; func FF hold WNS -1.9 ps
+   flat-clock-rss_top: MISS func SS clk insertion 593.9 ps (limit 590), skew 67.3 ps (limit 100); shift SS clk insertion 593.9 ps (limit 590), skew 67.3 ps (limit 100)
+   floorplan-rss_top: PASS 10 items
+   reset-xcheck-rss_top: PASS checked 745 core and 74 ring cycles, 0 errors
+   reset-xcheck-rtl: PASS checked 745 core and 74 ring cycles, 0 errors
+
+The flat timing's worst setup path runs from ``u_port3/u_parser.beat_user[53]`` to the port
+``scan_out[0]`` (-1.1 ps at SS), and its worst hold path from ``rx0_tdata[4]`` into
+``u_port0/u_parser.beat_data[4]`` (-1.9 ps at FF, TNS -12.9 ps). The sign-off command times the
+partitions by their Liberty views. It reads the same scan output path, ``u_port3/scan_out[0]``
+to ``scan_out[0]``, at +11.8 ps, 12.9 ps above the flat figure, and its worst hold at FF is
++0.7 ps at ``rx0_tdata[215]``, 2.6 ps above the flat worst. Which of the two is nearer was not
+settled; the views were not compared with the routed top in this build. Each miss has a row in
+``signoff/pending``, and ``make pending-check`` read "own checks: OPEN (3 on signoff/pending)".
+
+A second scratch run on the swapped database, outside the flow, put the four buffers of the
+``clk`` trunk that every sink shares (``clkbuf_trunk_clk_root``, ``clkbuf_trunk_clk_run1`` to
+``_run3``, BUFx24 at LVT) at SLVT. The clock of ``g_store[0].u_store.age_current`` arrived at
+558.9 ps instead of 577.8 ps at SS, and the worst hold at FF rose from -0.1 ps to +0.9 ps, in
+the swap stage's own timing with the partitions' views. The flat timing and the clock checks
+were not run on it.
 
 What was not run
 ----------------
 
-- Everything of the top after its repair stage's routes, as above.
+- The top's timing views were written and checked (``check-views``), but not compared against
+  the routed level (``make views-compare``), so the top's model figures in the integration
+  notes are still those of the sixth pass.
 - The partition's sign-off ran with the bench of a87e2a7, before the runs of 16 were folded into
   ``skewed_spray`` (9d02f90). The partition's bench runs do not include ``skewed_spray``, and the
-  fold changed only that run's code. The function checks of both levels were run on 9d02f90
-  (``runs/verification.rst``).
-- No timing view of the top was written, so the top's model figures in the integration notes
-  are those of the sixth pass.
+  fold changed only that run's code. The top's sign-off ran with the folded bench.
 
 Repair stage of 3870113 on the routed top of 20a1394
 -----------------------------------------------------

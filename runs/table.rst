@@ -460,3 +460,25 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - 0 router violations after the 6th iteration of the detailed route
      -
      - Clean build of a87e2a7
+   * - clean build of a87e2a7, top, repair stage of 5e7d806
+     - rss_top
+     - repair stage: four routes of the changed nets and a route of every net, 18 router
+       violations left at the same places after each
+     - -12.5 (extracted)
+     - -22
+     - +0.7 (FF, extracted)
+     -
+     - 18 router violations
+     -
+     - Clean build of a87e2a7
+   * - clean build of a87e2a7, top, swap stage to sign-off at 5e7d806
+     - rss_top
+     - GDS, views, sign-off (FAIL on electrical alone: six pins of one gated clock net over
+       90 ps); flat timing, flat clock and clock tree own checks miss
+     - 0 (sign-off, a borrowing lock-up latch); flat -1.1
+     - 0; flat -1.1
+     - +0.7 (sign-off, FF); flat -1.9
+     - 0
+     - sign-off's routing check 0, drc and lvs pass; 18 by the router's count
+     - 11,091
+     - Clean build of a87e2a7

@@ -10,10 +10,12 @@ for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four 
 25,384 logic cells after routing (taps, fill and ties aside; build of a87e2a7) and a top of
 44,797 synthesized cells, in a die of 405.888 x 202.944 um.
 
-![rss_top after placement (build of a87e2a7)](runs/rss_top_a87e2a7_place.png)
+![rss_top after routing (build of a87e2a7, the top's repair stage on at 5e7d806)](runs/rss_top_5e7d806_final.png)
 
-**The partition reads SIGNOFF PASS at a87e2a7 with every own check passing; the top is not
-signed off at the present commit.**
+**The partition reads SIGNOFF PASS at a87e2a7 with every own check passing. The top is not
+signed off: in the build of 5e7d806 it reads SIGNOFF FAIL on one check, electrical (six pins of
+one gated clock net over the 90 ps transition limit), with the 28 others passing, and three of
+its own checks miss by a few picoseconds.**
 
 Release 1.0 is commit 667b1cd (`doc/release.rst`), and 63d1946 was signed off at both levels
 (`runs/clean_signoff_63d1946.rst`). Since then the crossbar's head-of-line blocking, which held
@@ -24,19 +26,25 @@ frames of one bank still held the ports in step, so 2a25097 and a87e2a7 split ea
 descriptor FIFO into four queues, one for each bank, that send a descriptor only with a credit
 of its bank's landing entries at the top.
 
-`make signoff`'s steps in a clean clone from an empty build folder at a87e2a7, with the partition's
-sign-off run recording (`runs/clean_signoff_a87e2a7.rst`):
+`make signoff`'s steps in a clean clone from an empty build folder at a87e2a7, with the top's
+repair stage and all after it run again at 5e7d806 and both sign-off runs recording
+(`runs/clean_signoff_a87e2a7.rst`):
 
 - `rss_port`: SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
   record not applicable) on the frozen outline (7,842.9 um2 against the locked 7,843). Setup
   +51.4 ps, hold +5.6 ps. Every own check passes, the clock trunk's share with 91.2%.
-- `rss_top`: global route read overflow 0, and setup -25.3 ps and hold +4.7 ps at FF after its
-  repair (estimates; the worst paths end in bank 1's context stage with 84 ps of the tree's
-  skew against them). The detailed route ended with 0 violations after 6 iterations
-  (108.6 min). The repair stage's route of its changed nets stopped on a pin without access
-  (DRT-1231), its second route kept 18 violations (10 against the supply straps), and its
-  route of every net was stopped unfinished, for time. So the top has no final database
-  in this build, and its own checks and sign-off did not run.
+- `rss_top`: SIGNOFF FAIL, 28 checks passed and electrical failed (frozen, antenna, rebuilt,
+  faults and record not applicable). Setup 0 ps at SS (a borrowing lock-up latch), hold
+  +0.7 ps at FF, IR drop 1.19% / 0.89%, routing 0 violations, drc and lvs pass. The six pins
+  over the transition limit, 98.3 ps at SS and 101.4 ps at FF against 90 ps, are inputs of
+  level-4 buffers on the root net of the gated clock of one landing entry of the crossbar, and
+  have a row in `signoff/pending`; with it the command's electrical check read OPEN. Own checks: trunk share
+  93.0%, SLVT 0.5%, floorplan and reset checks pass; flat timing misses by -1.1 ps setup and
+  -1.9 ps hold, and clk insertion reads 593.9 ps against 590 ps (rows in `signoff/pending`);
+  the scan shift passes (8 chains of 535 to 3,239 flops), and `make pending-check` reads OPEN.
+- The top's repair stage left 18 violations by the router's own count after four routes of the
+  changed nets and a route of every net, at the same places each time; the sign-off command's
+  routing check reads 0 on the same database.
 
 No ECO script or metal-change patch outside the flow exists. The repair and swap stages are
 stages of `make` and run on every new layout.
@@ -49,22 +57,22 @@ rests on typical-only views with a 10% derate and is an estimate.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS with the long-life derates | setup +51.4 ps, hold +5.6 ps (sign-off, extracted); flat +51.4 / +5.6 ps | sign-off and flat timing of rss_port, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| core clock, top | 1.0 GHz at SS | global route after its repair: setup -25.3 ps, hold +4.7 ps at FF (estimates); routed with 0 violations, repair stage not finished (63d1946, before the mends: sign-off setup +12.2 ps, hold +7.9 ps) | sign-off and flat timing of rss_top, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
+| core clock, top | 1.0 GHz at SS | sign-off, extracted, partitions by their views: setup 0 ps at SS (a borrowing lock-up latch; output ports +11.8 ps), hold +0.7 ps at FF; flat with the partitions' parasitics: setup -1.1 ps at SS, hold -1.9 ps at FF (open) | sign-off and flat timing of rss_top, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
 | latency, last tuple beat to descriptor | at most 18 cycles | 16 cycles; 15 for each of 64 frames sent alone after the sustained traffic | bench `latency`, bench `workload` |
-| minimum frames on every port | at least 200 Gb/s | 200 Gb/s on every port with 16 frames of one bank in a row on every port in step and one port late: held from reset with no refusal (port 3 241 cycles late), and the backlog gone 1,522 cycles after a refusal of 1,200 cycles; with four frames of one bank in a row, gone 1,088 cycles after a refusal of 1,000 cycles and held with a port 700 cycles late; 336 Gb/s on the slowest port offered back to back (332.6 Gb/s in the `workload` run's order); 64 of 64 flows in order | bench `skewed_spray`, bench `workload` |
+| minimum frames on every port | at least 200 Gb/s | 200 Gb/s on every port with 16 frames of one bank in a row on every port in step and one port late: held from reset with no refusal (port 3 241 cycles late), and the backlog gone 1,522 cycles after a refusal of 1,200 cycles; with four frames of one bank in a row, gone 1,088 cycles after a refusal of 1,000 cycles and held with a port 700 cycles late; 336 Gb/s on the slowest port offered back to back (332.6 Gb/s in the `workload` run's order); 64 of 64 flows in order | bench `skewed_spray`, bench `workload` (top's sign-off run, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`)) |
 | partition size | about 22,000 cells | 18,702 synthesized | sign-off of rss_port |
-| top size | about 38,000 own cells (corrected from the first estimate of 17,000) | 44,797 synthesized (41,648 without buffers and ties; 4,851 more than at 20a1394, mostly the crossbar's landing entries) | sign-off of rss_top |
+| top size | about 38,000 own cells (corrected from the first estimate of 17,000) | 44,797 synthesized (41,648 without buffers and ties; the crossbar's landing entries and credits added about 4,500); sign-off counts 41,630 buffers and ties aside | sign-off of rss_top |
 | partition starting utilization | 52% | 54.6% in the frozen 84.24 um core (52.0% before the per-bank queues) | placement, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
 | outline | 2:1, partitions in a row on the south edge | 405.888 x 202.944 um (82,372.5 um2, goal at most 82,373), partitions 88.56 x 88.56 um (7,842.9 um2, goal at most 7,843) | floorplan check and die-area goals, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| SLVT share | at most 25% per level | 0.4% partition (91 of 25,384 cells); top not measured on the present design (0.4% on 63d1946) | level figures, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 267.3 / 43.1 ps at SS; block not measured on the present design (global route estimate of the top's own clk tree 591.2 ps at SS; 63d1946: `clk` 578.9 / 73.7 ps, `ring_clk` 469.1 / 43.4 ps, flat) | clock check and flat timing, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| port skew at the port registers | sign-off's bar (50 ps) | partition 23.2 ps at SS, 0 of 501 over; top not measured on the present design (63d1946: 17.2 ps) | sign-off, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| clock transition | 45 ps | partition 33.0 ps at TT, 0 of 2,600 pins over; top not measured on the present design (63d1946: 29.9 ps) | sign-off, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| data transition | 90 ps | partition 70.1 ps at SS, 0 pins over; top not measured on the present design | sign-off, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 91.2% of 1,976.8 um; top not measured on the present design (63d1946: 92.2%) | trunk check, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| static IR drop | 1.5% per level | partition 0.45% VDD, 0.69% VSS; top not measured on the present design (63d1946: 0.74% VDD, 0.89% VSS) | sign-off's ir check, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| routing | no violation | partition 0, drc and lvs pass; top: detailed route 0 violations; the repair stage's routes of its changed nets left 18, and its route of every net did not finish; drc and lvs not run | route summaries and sign-off, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (28 passed, 6 not applicable in its recording run); rss_top not run: no final database | sign-off, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
+| SLVT share | at most 25% per level | 0.4% partition (91 of 25,384 cells); 0.5% top (354 of 71,338) | level figures, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 267.3 / 43.1 ps at SS; block `clk` 593.9 / 67.3 ps at SS, flat (open, 3.9 ps over) | clock check and flat timing, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| port skew at the port registers | sign-off's bar (50 ps) | partition 23.2 ps at SS, 0 of 501 over; top 20.8 ps at SS, 0 of 287 over | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| clock transition | 45 ps | partition 33.0 ps at TT, 0 of 2,600 pins over; top 26.0 ps at TT, 0 of 12,775 over | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| data transition | 90 ps | partition 70.1 ps at SS, 0 pins over; top 98.3 ps at SS and 101.4 ps at FF, 6 pins over, all on the root net of one gated landing clock (open) | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 91.2% of 1,976.8 um; top 93.0% of 23,444.0 um on M6 and M7 | trunk check, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| static IR drop | 1.5% per level | partition 0.45% VDD, 0.69% VSS; top 1.19% VDD, 0.89% VSS | sign-off's ir check, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| routing | no violation | partition 0, drc and lvs pass; top: sign-off's routing check 0, drc (173 of 861 windows) and lvs pass; the router's own count after the top's repair stage 18 (open) | route summaries and sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (28 passed, 6 not applicable in its recording run); rss_top SIGNOFF FAIL on electrical alone (28 passed, 5 not applicable); electrical OPEN with its row in `signoff/pending` | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
@@ -82,24 +90,37 @@ under runs of 16 and of four frames of one bank on every port in step), coverage
 and 99.5% of branches in the partition, 99.8% and 99.6% at the top), mutants (28 of 30 and 18 of
 20 control mutants in the partition, 27 of 30 and 18 of 20 at the top, each survivor read in
 `runs/verification.rst`), the constraints of both levels and modes, the design reviews of the
-mends (`doc/design_review.rst`, X1 to X8 and Q1 to Q10), and the partition's layout and sign-off
-at a87e2a7. `make ci` passes on a clean clone of 8a14742.
+mends (`doc/design_review.rst`, X1 to X8 and Q1 to Q10), the partition's layout and sign-off
+at a87e2a7, and the top's layout to GDS and views with every sign-off check but electrical
+passing (build of 5e7d806). `make ci` passes on a clean clone of 8a14742.
 
 Open:
 
-- The top is not signed off on the present design. In the build of a87e2a7 its repair stage's
-  routes of the changed nets did not finish clean: the first stopped on a pin without access
-  (DRT-1231), the second kept 18 violations from its 4th iteration to its 20th (10 against the
-  supply straps, among them a crossbar net on M3 just above partition 1), and the route of every
-  net that the stage then began was stopped unfinished, for time. The swap, final timing,
-  GDS, views, own checks, flat timing and sign-off of the top are still to run, and
-  `runs/signoff.csv` still holds the top's row of 63d1946. With the fallback of 6ff3f04 and
-  3870113 the same stage had finished clean on the routed top of 20a1394 (0 violations in 35.1
-  min).
-- Global route at the top read setup -25.3 ps after its repair in the build of a87e2a7, outside
-  the project's rule of 10 ps for starting a detailed route. The worst paths end in bank 1's
-  context stage with 84 ps of the tree's skew against them, and the clock's own insertion at
-  global route was 591.2 ps at SS against the block's 590 ps (flat figure, not yet measured).
+- The top is not signed off. In the build of 5e7d806 the sign-off command fails its electrical
+  check alone: six inputs of level-4 buffers on the root net of the gated clock
+  `u_xbar.g_landing[0].g_entry[1].head_clock` read 93.1 to 101.4 ps at FF against 90 ps. The
+  net's wire sets them, since its root buffer at SLVT lowered them by under 1 ps (a scratch
+  run), so the mend is a buffer nearer those loads or a new route of the net, which no stage
+  makes yet.
+- Three own checks of the top miss in the same build: flat timing reads setup -1.1 ps at SS
+  (a partition's output to `scan_out[0]`) and hold -1.9 ps at FF (`rx0_tdata[4]` into
+  partition 0), where the sign-off command, timing the partitions by their views, reads
+  +11.8 ps on that output and +0.7 ps for hold; and `clk` insertion reads 593.9 ps at SS against 590 ps, in the flat and the top's
+  own clock report. Global route had read 591.2 ps for the top's own tree. In a scratch run on
+  the swapped database, outside the flow, the four buffers of the `clk` trunk that every sink
+  shares (`clkbuf_trunk_clk_root` and `_run1` to `_run3`, BUFx24 at LVT) were put at SLVT: a
+  register's clock arrived 18.9 ps earlier at SS and hold at FF rose from -0.1 to +0.9 ps, in the
+  stage's own timing with the partitions' views. No stage makes that swap yet, and it was not
+  timed flat.
+- The top's repair stage (`make eco`) left 18 violations by the router's count, at the same
+  places and on the same nets after each of its four routes of the changed nets and after its
+  route of every net (188 minutes in all), while the sign-off command's routing check reads 0 on
+  the same database. Ten lie against supply straps or their via stacks (overlaps of 3 to 4 nm),
+  two are shorts between signal nets on M2. Their cause is not settled. Its third and fourth
+  routes cleared the same 11 nets and repeated each other exactly.
+- Global route at the top read setup -25.3 ps after its repair, outside the project's rule of
+  10 ps for starting a detailed route. The worst paths end in bank 1's context stage with 84 ps
+  of the tree's skew against them; the repair and swap stages brought setup to 0 ps.
 - At `HASH_WIDTH` 96 a port takes at most 224 Gb/s, so a refusal of 1,200 cycles cannot be
   recovered within the bench's 3,000 cycles at that width, whatever the crossbar (measured on a
   scratch copy, `runs/clean_signoff_a87e2a7.rst`). The block is built at 144.
@@ -108,16 +129,11 @@ Open:
 - The stitch stage's scan-return repeaters are removed by the setup repairs at the clock stage
   and at global route. Marking them do-not-touch kept `global_connect` from their supply pins,
   so it was taken out. The repair stage mends the paths after routing.
-- The repair stage (`make eco`) routes only the nets it changes. The router read a routed level
-  back with spacing violations at the tapered ends of the clock tree's rule nets, so those nets
-  route without their rule and get it back. Its retries after a route that stops on DRT-1231
-  ran for the first time in the build of a87e2a7 and did not end clean within the stage's
-  60 minutes, and the cause of such stops is not settled.
+- The repair stage routes only the nets it changes. The router read a routed level back with
+  spacing violations at the tapered ends of the clock tree's rule nets, so those nets route
+  without their rule and get it back.
 - Review items M1 and M2: the outcome is the specified one and the bench checks it, but a
   two-way table cannot tell a replaced flow from a new one.
-- In sign-off's `rtl` check, 24 of 33,250 compare points (bits 64 and 65 of the banks' ca_data,
-  cb_data and ctx_data) rest on 20,000 random cycles and not on a proof; the check passes with a
-  note that says so (figures of 63d1946).
 
 `signoff/pending` lists every known miss with its figure, and `make pending-check` holds the
 own checks' verdicts to it.
@@ -166,8 +182,9 @@ inputs changes.
 gate netlist, the SPEF (the kit has one extraction rule set, so one SPEF serves every corner),
 the SDC of `func` and `shift`, and Liberty models at SS, TT and FF. The models carry the long-life
 derates, timed on the routed level with and without them (the partition's from e887750, the
-top's from 97e5d23, which were written only on the sixth pass's top so far, and match it within
-5.8 ps, `runs/handoff_views.rst`). `flow/longlife.tcl` writes the
+top's from 97e5d23, compared with the routed level only on the sixth pass's top, where they
+match it within 5.8 ps, `runs/handoff_views.rst`; the build of 5e7d806 wrote and checked the
+top's views but did not compare them). `flow/longlife.tcl` writes the
 long-life set-up from the installed kit on its own (`tclsh flow/longlife.tcl FOLDER`). The
 integration notes (`doc/integration.rst`) give their use.
 
