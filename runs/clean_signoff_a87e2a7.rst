@@ -255,7 +255,9 @@ landing clocks stay under it. A scratch run on the swapped database, outside the
 root buffers of all 32 landing clocks at SLVT, and the six slews fell by under 1 ps, so the net's
 wire and not its driver sets them. A buffer nearer to those six loads or a new route of the net
 would mend it, and no stage makes either yet. The miss has a row in ``signoff/pending``, and the
-command, run again with that row (``-j 6``, no recording), read OPEN for its electrical check.
+command, run again with that row (``-j 6``, without ``--record``), read SIGNOFF OPEN: 29 checks
+passed, among them record (its 39 figures matched ``runs/signoff.csv``), electrical open, and
+frozen, antenna, rebuilt and faults not applicable.
 
 The router's 18 violations of the repair stage are not seen by the sign-off command's routing
 check, which reads 0 rule violations and 0 shorts on the same database, and its lvs traced no

@@ -474,7 +474,7 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
    * - clean build of a87e2a7, top, swap stage to sign-off at 5e7d806
      - rss_top
      - GDS, views, sign-off (FAIL on electrical alone: six pins of one gated clock net over
-       90 ps); flat timing, flat clock and clock tree own checks miss
+       90 ps; OPEN with its pending row); flat timing, flat clock and clock tree own checks miss
      - 0 (sign-off, a borrowing lock-up latch); flat -1.1
      - 0; flat -1.1
      - +0.7 (sign-off, FF); flat -1.9

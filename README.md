@@ -14,8 +14,8 @@ for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four 
 
 **The partition reads SIGNOFF PASS at a87e2a7 with every own check passing. The top is not
 signed off: in the build of 5e7d806 it reads SIGNOFF FAIL on one check, electrical (six pins of
-one gated clock net over the 90 ps transition limit), with the 28 others passing, and three of
-its own checks miss by a few picoseconds.**
+one gated clock net over the 90 ps transition limit), with the 28 others passing, and SIGNOFF
+OPEN with that miss in `signoff/pending`; three of its own checks miss by a few picoseconds.**
 
 Release 1.0 is commit 667b1cd (`doc/release.rst`), and 63d1946 was signed off at both levels
 (`runs/clean_signoff_63d1946.rst`). Since then the crossbar's head-of-line blocking, which held
@@ -38,7 +38,8 @@ repair stage and all after it run again at 5e7d806 and both sign-off runs record
   +0.7 ps at FF, IR drop 1.19% / 0.89%, routing 0 violations, drc and lvs pass. The six pins
   over the transition limit, 98.3 ps at SS and 101.4 ps at FF against 90 ps, are inputs of
   level-4 buffers on the root net of the gated clock of one landing entry of the crossbar, and
-  have a row in `signoff/pending`; with it the command's electrical check read OPEN. Own checks: trunk share
+  have a row in `signoff/pending`; with it the command read SIGNOFF OPEN (29 passed, electrical
+  open). Own checks: trunk share
   93.0%, SLVT 0.5%, floorplan and reset checks pass; flat timing misses by -1.1 ps setup and
   -1.9 ps hold, and clk insertion reads 593.9 ps against 590 ps (rows in `signoff/pending`);
   the scan shift passes (8 chains of 535 to 3,239 flops), and `make pending-check` reads OPEN.
@@ -72,7 +73,7 @@ rests on typical-only views with a 10% derate and is an estimate.
 | clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 91.2% of 1,976.8 um; top 93.0% of 23,444.0 um on M6 and M7 | trunk check, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
 | static IR drop | 1.5% per level | partition 0.45% VDD, 0.69% VSS; top 1.19% VDD, 0.89% VSS | sign-off's ir check, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
 | routing | no violation | partition 0, drc and lvs pass; top: sign-off's routing check 0, drc (173 of 861 windows) and lvs pass; the router's own count after the top's repair stage 18 (open) | route summaries and sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
-| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (28 passed, 6 not applicable in its recording run); rss_top SIGNOFF FAIL on electrical alone (28 passed, 5 not applicable); electrical OPEN with its row in `signoff/pending` | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (28 passed, 6 not applicable in its recording run); rss_top SIGNOFF FAIL on electrical alone (28 passed, 5 not applicable in its recording run); SIGNOFF OPEN with that row in `signoff/pending` (29 passed, the recorded figures matched) | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
