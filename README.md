@@ -93,7 +93,7 @@ and 99.5% of branches in the partition, 99.8% and 99.6% at the top), mutants (28
 `runs/verification.rst`), the constraints of both levels and modes, the design reviews of the
 mends (`doc/design_review.rst`, X1 to X8 and Q1 to Q10), the partition's layout and sign-off
 at a87e2a7, and the top's layout to GDS and views with every sign-off check but electrical
-passing (build of 5e7d806). `make ci` passes on a clean clone of 8a14742.
+passing (build of 5e7d806). `make ci` passes on a clean clone of 7bb1145.
 
 Open:
 
