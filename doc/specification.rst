@@ -1207,7 +1207,10 @@ pins only. Its runs are chosen with ``+test=NAME``, and all of them together tak
        staged, with no gap flag
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, a beat and a ring access in the first cycle after the
-       clear, and running flows picked up with status 6
+       clear, and running flows picked up with status 6. Then, with no traffic, TIMEOUT writes
+       whose words come back on ``ring_out`` from six cycles after ``rst_n`` falls to one
+       cycle before. Those back by the third edge after the fall must leave TIMEOUT at 4,096
+       after the clear, and at least two trials must be of that kind
    * - ``ring_reset``
      - ``ring_rst_n`` alone in mid-traffic and during an access in flight, and a ring access in
        the first cycle after ``ring_out_ready`` rises

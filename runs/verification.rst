@@ -136,6 +136,42 @@ cannot be broken at 1.0 GHz against a 100 MHz ring, and the mutant survives. The
 the bench as a test of the shortest ring reset with an access in its first cycle. The guard
 would matter with a slower core clock or a longer clear.
 
+A reset fault in the ring synchronizers
+---------------------------------------
+
+``sync_bit.sv`` line 15 clears each synchronizer's output during its domain's reset. With the
+line removed, the output keeps its last value through the reset, and every bench run passed at
+both levels. Only the core side's request synchronizer can show it. When ``rst_n`` falls in the
+last two or three cycles before a node's word comes back, the request synchronizer still reads
+1 when the reset reaches it, and keeps reading 1 through the reset, although the ring side has
+already dropped the request. After the clear the node then runs the access again, so a write
+lands in the freshly reset register. The existing ``core_reset`` cases put the reset at other
+times, where the specification lets the write land either way.
+
+The Interface (Resets) now states the outcome: an access whose word is back on ``ring_out`` by
+the third ``clk`` edge after ``rst_n`` falls never runs again. ``core_reset`` ends with eight
+TIMEOUT writes to the top node, the last on the ring, with ``rst_n`` falling from six cycles
+before the word's undisturbed return to one cycle after it. Run directly in the bench built
+by the sign-off command's Verilator line, with ``+verilator+seed+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - trials with the word back by the third edge, reset falling first
+     - result
+   * - as committed
+     - 3 of 8
+     - BENCH PASS, TIMEOUT reads 4,096 after every clear
+   * - line 15 removed
+     - 3 of 8
+     - BENCH FAIL at edges 3 and 2, TIMEOUT reads the value written (225,767 and 564,726)
+
+With the reset falling right after the edge before the return (edge 1) the fault is not seen,
+since the synchronizer's first stage samples the low request before the reset reaches it. The trials at edges 4 to 6
+and after the return pass with both RTLs. The other runs (``ring``, ``ring_reset``) pass on the
+faulty RTL, as before.
+
 Workload figures
 ----------------
 

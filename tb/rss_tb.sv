@@ -348,6 +348,13 @@ module rss_tb;
   bit ring_window_failed = 1'b0;
   realtime ring_return_time = 0;
 
+  // Core cycles at which ring words pass the pins
+  longint ring_in_cycle = -1;
+  longint ring_out_cycle = -1;
+  int ring_out_count = 0;
+  bit [15:0] ring_watch_header = '0;
+  bit ring_watch_seen = 1'b0;
+
   // All bench procedures are methods of one object, which Verilator compiles as separate
   // functions instead of inlining them at every call.
   class bench;
@@ -3023,6 +3030,95 @@ module rss_tb;
       wait_delivered(10000, "core_reset");
       if (staged_count == 0) fail("no descriptor was staged after the reset");
       check_counters("core_reset, since the last reset");
+      core_reset_after_return();
+    endtask
+
+    // rst_n falling around the return of a TIMEOUT write, with no traffic
+
+    task automatic core_reset_after_return();
+      bit [31:0] value;
+      bit [31:0] written;
+      bit [31:0] reads [2];
+      longint sent_cycle;
+      longint fall_target;
+      int latency;
+      int back_edge;
+      int trials;
+      int decisive;
+      string what;
+      watchdog_cycles = cycle + 20000;
+      ring_watch_header = {1'b1, 1'b1, 3'(TOP_NODE), 11'(REG_TIMEOUT)};
+
+      // Undisturbed return
+      written = random_range(TIMEOUT_RESET + 1, 'hF_FFFF);
+      ring_out_count = 0;
+      ring_write(TOP_NODE, REG_TIMEOUT, written);
+      latency = int'(ring_out_cycle - ring_in_cycle);
+      if (ring_out_count != 1) fail($sformatf("undisturbed TIMEOUT write came back %0d times", ring_out_count));
+      note($sformatf("TIMEOUT write came back on ring_out %0d cycles after it went out on ring_in", latency));
+
+      // rst_n falling from six cycles before the return to one after it
+      trials = 0;
+      decisive = 0;
+      for (int offset = -6; offset <= 1; offset++) begin
+        do value = random_range(TIMEOUT_RESET + 1, 'hF_FFFF); while (value == written);
+        written = value;
+        ring_in_cycle = -1;
+        ring_out_cycle = -1;
+        ring_out_count = 0;
+        ring_send(1'b1, TOP_NODE, REG_TIMEOUT, written, 1'b0);
+        while (ring_in_cycle < 0) @(posedge clk);
+        sent_cycle = ring_in_cycle;
+        fall_target = sent_cycle + latency + offset;
+
+        // The pin takes want_rst_n at the next clk edge, so it is set between edges to make rst_n
+        // fall just after edge fall_target
+        fork
+          begin
+            while (cycle < fall_target - 1) @(posedge clk);
+            @(negedge clk);
+            core_reset_assert();
+            core_reset_release(30);
+          end
+          ring_wait(value, 3000);
+        join
+        if (core_fall_edge != fall_target)
+          fail($sformatf("bench: rst_n fell after edge %0d, planned after edge %0d", core_fall_edge, fall_target));
+
+        // Read back once the clear has finished
+        while (cycle < core_rise_edge + 131) @(posedge clk);
+        ring_read(TOP_NODE, REG_TIMEOUT, reads[0]);
+        ring_read(TOP_NODE, REG_TIMEOUT, reads[1]);
+
+        // rst_n falls just after edge core_fall_edge, and back_edge numbers the first edge that
+        // sees the word on ring_out from there. A value of 1 to 3 has the reset fall before the
+        // word came back, and still by the third edge after the fall.
+        back_edge = int'(ring_out_cycle - core_fall_edge);
+        trials++;
+        if (back_edge >= 1 && back_edge <= 3) decisive++;
+        what = $sformatf("TIMEOUT write of %0d sent at cycle %0d came back at cycle %0d, edge %0d after rst_n fell at cycle %0d",
+                         written, sent_cycle, ring_out_cycle, back_edge, core_fall_edge);
+        note($sformatf("rst_n fell %0d cycles from the undisturbed return, the word came back at edge %0d after the fall, TIMEOUT reads %0d and %0d (written %0d)",
+                       int'(core_fall_edge - sent_cycle - latency), back_edge, reads[0], reads[1], written));
+        if (ring_out_count != 1)
+          fail($sformatf("%0s, and the word came back %0d times", what, ring_out_count));
+        if (back_edge <= 3) begin
+          if (reads[0] != TIMEOUT_RESET || reads[1] != TIMEOUT_RESET)
+            fail($sformatf("%0s: TIMEOUT reads %0d and %0d after the clear, expected %0d", what, reads[0],
+                           reads[1], TIMEOUT_RESET));
+        end else begin
+          for (int r = 0; r < 2; r++)
+            if (reads[r] != TIMEOUT_RESET && reads[r] != written)
+              fail($sformatf("%0s: TIMEOUT read %0d after the clear gives %0d, neither %0d nor the value written",
+                             what, r, reads[r], TIMEOUT_RESET));
+        end
+      end
+
+      // Sweep summary
+      note($sformatf("%0d trials, %0d with rst_n falling in the last three cycles before the word came back",
+                     trials, decisive));
+      if (decisive < 2)
+        fail($sformatf("core_reset: only %0d trials had rst_n fall in the last three cycles before the word came back", decisive));
     endtask
 
     // ---------------------------------------------------------------------------------------------
@@ -4225,6 +4321,23 @@ module rss_tb;
     ring_in <= pins.word;
     ring_rst_n <= pins.rst_n;
   end
+
+  // Ring word timing against the core clock
+  always @(ring_in)
+    if (ring_in[47]) ring_in_cycle = cycle;
+
+  // A word is counted once, even when its bits settle over several deltas of a netlist, and the
+  // cycle kept is that of its first return
+  always @(ring_out)
+    if (ring_out[47] === 1'b1 && ring_out[47:32] == ring_watch_header) begin
+      if (!ring_watch_seen) begin
+        if (ring_out_count == 0) ring_out_cycle = cycle;
+        ring_out_count++;
+      end
+      ring_watch_seen = 1'b1;
+    end else begin
+      ring_watch_seen = 1'b0;
+    end
 
   // A first-cycle word goes on ring_in as soon as ring_out_ready rises, so the DUT samples it
   // at the first edge at which its own ring_out_ready is high
