@@ -373,7 +373,7 @@ flat-timing: $(FLAT_DATABASES)
 	  MODE=$${session%.*} CORNER=$${session#*.} timeout $(CHECK_TIMEOUT) $(RUN_STA) flow/flat_timing.tcl \
 	    > $(LOGS)/flat_timing_$$session.log 2>&1 || echo "flat_timing_$$session: session failed, exit $$?"; \
 	done
-	$(call check,flat_timing,flat-timing-$(LEVEL) flat-clock-$(LEVEL),tclsh flow/flat_timing.tcl)
+	$(call check,flat_timing,flat-timing-$(LEVEL) flat-clock-$(LEVEL) clock-transition-$(LEVEL),tclsh flow/flat_timing.tcl)
 
 # SLVT share and utilization of the level's final database
 level-figures: $(BUILD)/6_final.odb
@@ -393,7 +393,7 @@ reset-xcheck-netlist: $(FLAT_DATABASES)
 # with the top. Then their verdicts against signoff/pending, where each miss must have a row.
 OWN_CHECKS := backend-checks level-figures flat-timing check-floorplan-final reset-xcheck-netlist
 OWN_KEYS := $(foreach level,rss_port rss_top,scan-shift-$(level) clock-tree-$(level) trunk-share-$(level) \
-  slvt-share-$(level) flat-timing-$(level) flat-clock-$(level) floorplan-$(level) reset-xcheck-$(level)) \
+  slvt-share-$(level) flat-timing-$(level) flat-clock-$(level) clock-transition-$(level) floorplan-$(level) reset-xcheck-$(level)) \
   scan-in-reach-rss_port reset-xcheck-rtl
 
 own-checks:

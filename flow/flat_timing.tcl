@@ -1,21 +1,21 @@
-# Flat timing of the routed level, a session for each mode and corner (MODE, CORNER), or without MODE their summary
+# Flat timing and clock transition of the routed level, a session for each mode and corner (MODE, CORNER), or without MODE their summary
 source [file join [file dirname [info script]] config.tcl]
 
 set modes {func shift}
 set corners {SS FF}
 set report_dir $build_dir/reports
-set checks {parasitics clocks setup hold clk ring_clk}
+set checks {parasitics clocks setup hold clk ring_clk clock_slew}
 
 # Summary of the sessions
-# Each session writes its PASS and FAIL lines. The summary gives a verdict for the timing checks
-# and one for the clock checks. A session file that is missing, lacks one of the checks or holds
-# a line that the summary does not read, and a failed annotation or clock check, leave both
-# without a figure to judge.
+# Each session writes its PASS and FAIL lines. The summary gives a verdict for the timing checks,
+# one for the clock checks and one for the clock transition. A session file that is missing,
+# lacks one of the checks or holds a line that the summary does not read, and a failed annotation
+# or clock check, leave all three without a figure to judge.
 if {![info exists ::env(MODE)]} {
   set lines {}
   set worst [dict create]
   set unjudged {}
-  set missed {timing {} clock {}}
+  set missed {timing {} clock {} transition {}}
   foreach mode $modes {
     foreach corner $corners {
       set file $report_dir/flat_timing.$mode.$corner.rpt
@@ -37,6 +37,8 @@ if {![info exists ::env(MODE)]} {
           lappend found $check
           if {[regexp {WNS +(\S+) ps} $line -> wns]} {
             dict set worst $check [expr {[dict exists $worst $check] ? min($wns, [dict get $worst $check]) : $wns}]
+          } elseif {[regexp {^\S+ +\S+ +\S+ +clock_slew +worst +(\S+) ps} $line -> slew]} {
+            dict set worst $check [expr {[dict exists $worst $check] ? max($slew, [dict get $worst $check]) : $slew}]
           } elseif {[regexp {insertion +(\S+) ps.*skew +(\S+) ps} $line -> late skew]} {
             foreach {name value} [list $check.insertion $late $check.skew $skew] {
               dict set worst $name [expr {[dict exists $worst $name] ? max($value, [dict get $worst $name]) : $value}]
@@ -45,8 +47,8 @@ if {![info exists ::env(MODE)]} {
           if {$verdict eq "FAIL" && $check in {parasitics clocks}} {
             lappend unjudged "$mode $corner $check"
           } elseif {$verdict eq "FAIL"} {
-            set group [expr {$check in {setup hold} ? "timing" : "clock"}]
-            set figure [lindex [regexp -inline {WNS +\S+ ps|insertion.*\(limit \d+\)} $line] 0]
+            set group [expr {$check in {setup hold} ? "timing" : $check eq "clock_slew" ? "transition" : "clock"}]
+            set figure [lindex [regexp -inline {WNS +\S+ ps|insertion.*\(limit \d+\)|worst.*pins over} $line] 0]
             dict lappend missed $group [regsub -all { +} "$mode $corner $check $figure" " "]
           }
         }
@@ -61,7 +63,7 @@ if {![info exists ::env(MODE)]} {
     }
   }
   set verdicts {}
-  foreach {group name} {timing flat-timing clock flat-clock} {
+  foreach {group name} {timing flat-timing clock flat-clock transition clock-transition} {
     set key $name-$level
     if {[llength $unjudged]} {
       lappend verdicts "$key: FAIL no figure to judge: [join [lrange $unjudged 0 4] "; "]"
@@ -70,6 +72,9 @@ if {![info exists ::env(MODE)]} {
     } elseif {$group eq "timing"} {
       lappend verdicts [format "%s: PASS setup WNS %.1f ps, hold WNS %.1f ps, worst of both modes at SS and FF" \
         $key [dict get $worst setup] [dict get $worst hold]]
+    } elseif {$group eq "transition"} {
+      lappend verdicts [format "%s: PASS worst clock transition %.1f ps (limit %s), both modes at SS and FF" \
+        $key [dict get $worst clock_slew] $::longlife::max_transition_clock]
     } else {
       lappend verdicts [format "%s: PASS clk %.1f / %.1f ps, ring_clk %.1f / %.1f ps, worst insertion / skew at SS and FF" \
         $key {*}[lmap name {clk.insertion clk.skew ring_clk.insertion ring_clk.skew} {dict get $worst $name}]]
@@ -157,6 +162,20 @@ if {$level eq "rss_top"} {
 set ::clock_tree_built 1
 read_sdc [sdc_file $mode]
 
+# Loads that a driver pin reaches over its net
+proc wire_loads {pin} {
+  set loads {}
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "wire"} {
+      lappend loads [$edge to_pin]
+    }
+  }
+  $edges finish
+  return $loads
+}
+
 # Scan enable held at the loads
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which leaves every gated
 # register untimed in shift mode. The value is therefore moved from the port to the loads of its
@@ -173,13 +192,7 @@ if {$mode eq "shift"} {
   while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry pin value
-    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-    while {[$edges has_next]} {
-      set edge [$edges next]
-      if {[$edge role] ne "wire"} {
-        continue
-      }
-      set load [$edge to_pin]
+    foreach load [wire_loads $pin] {
       set cell [get_cells -of_objects $load]
       set ref [get_property $cell ref_name]
       if {[regexp {^(BUF|HB)} $ref]} {
@@ -193,7 +206,6 @@ if {$mode eq "shift"} {
         incr held
       }
     }
-    $edges finish
   }
   puts "flat_timing: scan_en held at $held loads, $free clock gate SE pins left free"
 }
@@ -318,6 +330,60 @@ foreach clock [all_clocks] {
 result clocks [expr {[llength $ideal] == 0 && [dict size $figures] == 2 && [dict size $reached] == [llength $sinks]}] \
   [format "%s propagated, ideal: %s, %d of %d clock sinks reached" [join [dict keys $figures] " "] \
     [expr {[llength $ideal] ? [join $ideal " "] : "none"}] [dict size $reached] [llength $sinks]]
+
+# Clock transition at every pin of the clock networks
+# The networks are traced from each clock's source through buffers, inverters and the clock
+# gates' CLK to GCLK arc, down to the sinks. Every pin met is held to the long-life clock limit,
+# which the SDC sets with -clock_path.
+set clock_limit $::longlife::max_transition_clock
+set network [dict create]
+set queue {}
+foreach clock [all_clocks] {
+  lappend queue {*}[get_property $clock sources]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue driver]
+  dict set network [get_full_name $driver] $driver
+  foreach load [wire_loads $driver] {
+    if {[dict exists $network [get_full_name $load]]} {
+      continue
+    }
+    dict set network [get_full_name $load] $load
+    if {[$load is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $load]
+    set ref [get_property $cell ref_name]
+    set passes [regexp {^(BUF|HB|INV|CKINV)} $ref]
+    if {[string match ICG* $ref]} {
+      set passes [expr {[get_property $load lib_pin_name] eq "CLK"}]
+    }
+    if {$passes} {
+      lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+  }
+}
+set slow_pins {}
+set worst_slew 0.0
+set worst_pin none
+dict for {name pin} $network {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin $name
+  }
+  if {$slew > $clock_limit} {
+    lappend slow_pins [list $name $slew]
+  }
+}
+set handle [open $report.clock_slew.rpt w]
+foreach entry [lsort -real -decreasing -index 1 $slow_pins] {
+  puts $handle [format "%-70s %6.1f" {*}$entry]
+}
+close $handle
+result clock_slew [expr {[dict size $network] > 0 && [llength $slow_pins] == 0}] \
+  [format "worst %6.1f ps at %s (limit %s), %d of %d clock network pins over" $worst_slew $worst_pin $clock_limit \
+    [llength $slow_pins] [dict size $network]]
 
 # Setup and hold, with the worst paths
 foreach side {max min} check {setup hold} {
