@@ -898,9 +898,9 @@ estimates of the tree stage of this plan on the stitched top of dd05127.
      - 50 ps
      -
      - 51.5 ps, the partition's own report
-   * - clock transition at any sink, at TT
+   * - clock transition at any pin of a clock network, at SS and FF
      - 45 ps
-     - 40 ps at SS and FF after routing
+     - 40 ps at the tree stage, on placement estimates
      -
      -
 
@@ -982,6 +982,13 @@ leaf on the extracted parasitics and moves the far sinks of any leaf above 40 ps
 onto a buffer of their own (40 ps keeps 5 ps under the 45 ps limit at TT, where sign-off reads
 it, and a transition at TT was within 0.4% of the one at SS on every routed clock pin above
 20 ps).
+
+Above the leaves the tree stage holds every clock net to 40 ps in the estimate. A buffer on a
+clock port's net that is over it moves towards the pin, since the SDC drives the port with a
+small buffer. A buffer's clock net that is over it gets a clone of the buffer beside it, which
+takes the loads on one side of the best cut, so that a gated clock's root reaches its far
+level-4 buffers from two drivers. The flat timing check then holds every pin of the clock
+networks, buffers and clock gates as well as sinks, to 45 ps at SS and FF on the extraction.
 
 Floorplan
 ---------
@@ -1254,6 +1261,10 @@ cover the rest.
        paths across the partition boundary included
    * - clock insertion and skew
      - insertion and skew per level and flat against the clock tree limits
+   * - clock transition
+     - transition at every pin of the clock networks, traced from each clock's source through
+       buffers, inverters and clock gates, in both modes at SS and FF, flat with the extracted
+       parasitics, against the 45 ps clock limit
    * - trunk layers
      - share of clock trunk length on M5 and M6 in a partition and M6 and M7 at the top
    * - SLVT share

@@ -336,6 +336,68 @@ read_sdc [sdc_file func]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc iterm_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock port nets
+# The SDC drives every input port with a small buffer, and the tree builder can put a root buffer
+# at the centre of its tree, far from the pin, so that the port's own wire passes the clock
+# limit. While a load of a clock port's net is over clock_split_target_ps, the buffer on that net
+# farthest from the pin moves a tenth of its distance towards it, and then drives that distance
+# itself. The target leaves room for the rise from this estimate to the extraction.
+set clock_split_target_ps 40.0
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach load [loads_of $net] {
+    set pin [sta_pin $load]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set port_net_lines {}
+foreach clock {clk ring_clk} {
+  set bterm [$block findBTerm $clock]
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set net [$bterm getNet]
+  set before [worst_load_slew $net]
+  set moves 0
+  while {[worst_load_slew $net] > $clock_split_target_ps && $moves < 20} {
+    set farthest ""
+    set reach 0
+    foreach load [loads_of $net] {
+      set inst [$load getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [iterm_centre $load] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $reach} {
+        set reach $distance
+        set farthest $inst
+      }
+    }
+    if {$farthest eq "" || $reach < [micron 5]} {
+      break
+    }
+    lassign [$farthest getLocation] x y
+    lassign [iterm_centre [$farthest findITerm A]] centre_x centre_y
+    $farthest setLocation [expr {int($x + ($pin_x - $centre_x) / 10)}] [expr {int($y + ($pin_y - $centre_y) / 10)}]
+    estimate_parasitics -placement
+    incr moves
+  }
+  lappend port_net_lines [format "%-28s %s, loads at up to %.1f ps, %d moves towards the pin, then %.1f ps" \
+    clock_port_net $clock $before $moves [worst_load_slew $net]]
+}
+sta::worst_slack_cmd max
+
 proc mean_flop_arrival {pins} {
   set total 0.0
   set count 0
@@ -532,10 +594,6 @@ proc is_clock_sink {inst} {
   return [regexp {^(SDF|DFF|DLL)} [$master getName]]
 }
 
-proc sta_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -621,11 +679,6 @@ proc pins_mean {pins clock} {
     return ""
   }
   return [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
-}
-
-proc iterm_centre {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Mean arrival of each unit's sinks: {unit {mean count}}
@@ -1459,6 +1512,58 @@ if {[dict size $partition_pins] || [llength $port_units]} {
   }
   lappend balance_lines [format "%-28s %d nets at double spacing on %s" clock_feed_rule $feed_nets $rule_layers]
 }
+
+# Clock nets over the split target
+# The tree builder can drive a gated clock's whole spread from one root buffer, whose farthest
+# loads then pass the clock limit. A buffer's clock net whose loads' estimate passes
+# clock_split_target_ps gets a clone of the buffer beside it, which takes the loads on one side of
+# the cut where their spread along its wider side is least. Halves add one load to the net in
+# front, a clock gate's output for a gated root, and leave the arrivals where they were. A half
+# still over the target is halved again in the next round. The top's trunks and feeds keep their
+# runs, which carry a rule of their own and are balanced as built.
+lappend balance_lines {*}$port_net_lines
+set delay_fanout $split_fanout
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set split_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm Y] eq "NULL"} {
+      continue
+    }
+    set net [output_of $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [loads_of $net]] < 2
+        || [regexp {^clkbuf_(feed|ports|trunk)_} [$inst getName]]} {
+      continue
+    }
+    set slew [worst_load_slew $net]
+    if {$slew > $clock_split_target_ps} {
+      lappend split_nets [list $inst $slew]
+    }
+  }
+  foreach entry $split_nets {
+    lassign $entry inst slew
+    set loads [loads_of [output_of $inst]]
+    set split_fanout [expr {[llength $loads] - 1}]
+    lassign [split_groups [lmap load $loads {concat [iterm_centre $load] [list $load]}]] kept moved
+    lassign [$inst getLocation] x y
+    set name [$inst getName]_split
+    for {set index 1} {[$block findInst $name$index] ne "NULL"} {incr index} {}
+    set clone [add_buffer [[$inst getMaster] getName] $name$index \
+      $x [expr {$y + [[$inst getMaster] getHeight]}] [[$inst findITerm A] getNet]]
+    foreach point $moved {
+      set load [lindex $point 2]
+      $load disconnect
+      $load connect [output_of $clone]
+    }
+    lappend balance_lines [format "%-28s round %d, %s, %d loads at up to %.1f ps, %d moved to %s" clock_net_split \
+      $round [$inst getName] [llength $loads] $slew [llength $moved] [$clone getName]]
+  }
+  set split_fanout $delay_fanout
+  if {![llength $split_nets]} {
+    break
+  }
+}
+
 global_connect
 detailed_placement
 
@@ -1483,6 +1588,26 @@ foreach pin $sinks {
 set slow_sinks [lsort -real -decreasing -index 1 $slow_sinks]
 lappend balance_lines [format "%-28s %d of %d above %s ps%s" clock_sink_transition [llength $slow_sinks] [llength $sinks] \
   $::longlife::max_transition_clock [expr {[llength $slow_sinks] ? [format ", worst %.1f ps at %s" [lindex $slow_sinks 0 1] [lindex $slow_sinks 0 0]] : ""}]]
+
+# Every load of the clock nets, buffers and clock gates as well as sinks
+set worst_load 0.0
+set worst_net none
+set slow_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set slew [worst_load_slew $net]
+  if {$slew > $::longlife::max_transition_clock} {
+    incr slow_nets
+  }
+  if {$slew > $worst_load} {
+    set worst_load $slew
+    set worst_net [$net getName]
+  }
+}
+lappend balance_lines [format "%-28s %d nets above %s ps, worst %.1f ps on %s" clock_load_transition $slow_nets \
+  $::longlife::max_transition_clock $worst_load $worst_net]
 
 # Port registers at SS, one line each, and their spread for the stage summary
 if {[dict size $port_flops]} {
