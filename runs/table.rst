@@ -482,3 +482,24 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - sign-off's routing check 0, drc and lvs pass; 18 by the router's count
      - 11,091
      - Clean build of a87e2a7
+   * - partition of 7b7551b, clean clone, with the clock transition check
+     - rss_port
+     - GDS, views and own checks; clock transition misses with 15 clock pins over 45 ps at SS
+       (worst 50.8 ps)
+     - +51.4 (flat)
+     - 0
+     - +5.6 (flat, FF)
+     - 0
+     - 0 router violations
+     - 3,441
+     - Clock transition on every clock pin
+   * - partition, tree stage of ee39ca4
+     - rss_port
+     - sign-off (SIGNOFF PASS, recording), every own check passes, worst clock pin 44.1 ps at SS
+     - +51.4 (sign-off and flat)
+     - 0
+     - +5.8 (sign-off and flat, FF)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 3,433
+     - Clock transition on every clock pin

@@ -1,0 +1,116 @@
+Clock transition on every clock pin
+===================================
+
+The specification limits the transition on clock nets to 45 ps. The SDC sets that limit with
+``set_max_transition -clock_path``, but the timer in the flow's sessions holds clock pins to the
+90 ps data limit (design review, C19), and the sign-off command's electrical check reads the
+clock limit at the sinks only, at TT. A buffer or clock gate inside the tree was therefore held
+to 90 ps by both. The flat timing sessions now trace every clock network from its source through
+buffers, inverters and clock gates and hold each pin met, sinks included, to 45 ps in both modes
+at SS and FF on the extraction (``clock-transition-LEVEL``).
+
+The partition was built alone in a clean clone at 7b7551b from an empty build folder, with the
+thread counts of the make file. Its partition flow is that of a87e2a7, and it gave the same
+figures as the build of a87e2a7 (flat setup +51.4 ps and hold +5.6 ps, ``clk`` 267.3 /
+43.1 ps). A second clean clone took that build's stages up to the scan stitch, whose inputs are
+unchanged, and ran the tree stage and every stage after it with the tree stage of ee39ca4.
+That stage's last edit, which leaves the top's trunks and feeds out of the splits, ran it again
+at ee39ca4, and its database came out byte-identical, so the later stages stood. Then ``make
+own-checks LEVEL=rss_port`` and ``signoff run signoff/rss_port.toml --record -j 4``, which read SIGNOFF
+PASS (28 passed) and wrote the partition's rows of ``runs/signoff.csv``. The top was not built.
+
+Before: the partition of 7b7551b
+--------------------------------
+
+.. code-block:: text
+
+   FAIL func  SS clock_slew worst   50.8 ps at clkbuf_4_1_0_u_hash.g_multi_pass.u_window_gate.gclk/A (limit 45), 15 of 3319 clock network pins over
+   PASS func  FF clock_slew worst   42.7 ps at clkbuf_4_1_0_u_hash.g_multi_pass.u_window_gate.gclk/A (limit 45), 0 of 3319 clock network pins over
+   FAIL shift SS clock_slew worst   50.8 ps at clkbuf_4_1_0_u_hash.g_multi_pass.u_window_gate.gclk/A (limit 45), 15 of 3319 clock network pins over
+   PASS shift FF clock_slew worst   42.7 ps at clkbuf_4_1_0_u_hash.g_multi_pass.u_window_gate.gclk/A (limit 45), 0 of 3319 clock network pins over
+   clock-transition-rss_port: MISS ...
+
+Fourteen of the 15 pins are the inputs of the level-4 buffers below the key window's clock gate
+(``u_hash.g_multi_pass.u_window_gate``), 45.1 to 50.8 ps. The tree builder drove all 16 of them,
+BUFx24 each and spread over 38 x 18 um, from one BUFx24 at the gate, so the root net's wire set
+their transition (50.4 ps in the tree stage's estimate, 50.8 ps extracted). The fifteenth is the
+input of the macro tree's root ``clkbuf_0_clk`` at 46.4 ps. The SDC drives the ``clk`` port with
+a BUFx4, and the tree builder put that root at the centre of the partition, 51 um from the pin
+on the north edge.
+
+Fix
+---
+
+The tree stage (ee39ca4) holds the clock nets above the leaves to 40 ps in its placement
+estimate. While a load of a clock port's net is over 40 ps, the buffer on it farthest from the
+pin moves a tenth of the way towards the pin. A buffer's clock net over 40 ps gets a clone of
+its buffer beside it, which takes the loads on one side of the best cut, and a half still over
+40 ps is halved again.
+
+.. code-block:: text
+
+   clock_port_net               clk, loads at up to 61.9 ps, 8 moves towards the pin, then 38.0 ps
+   clock_port_net               ring_clk, loads at up to 43.6 ps, 4 moves towards the pin, then 39.6 ps
+   clock_net_split              round 1, clkbuf_0_u_hash.g_multi_pass.u_window_gate.gclk, 16 loads at up to 50.4 ps, 9 moved to clkbuf_0_u_hash.g_multi_pass.u_window_gate.gclk_split1
+   clock_load_transition        0 nets above 45 ps, worst 39.6 ps on ring_clk
+
+A first version split such a net into groups of at most eight, like the tree stage's delay nets.
+That gave the clock gate three BUFx24 loads, and its output rose from 18.9 to 47.2 ps in the
+estimate. Halves leave the gate two loads (32.9 ps in a scratch session on the tree stage's
+database) and kept the mean arrival of the gate's flops within 0.2 ps. Moving ``clkbuf_0_clk``
+towards the pin also speeds the delay chain to the register tree's root, which shares the port's
+net, so every ``clk`` sink arrives earlier.
+
+After: the partition of ee39ca4
+-------------------------------
+
+.. code-block:: text
+
+   PASS func  SS clock_slew worst   44.1 ps at clkbuf_macro_u_fifo_u_low_u_macro/Y (limit 45), 0 of 3321 clock network pins over
+   PASS func  FF clock_slew worst   33.9 ps at ring_out_q[37]/CLK (limit 45), 0 of 3321 clock network pins over
+   clock-transition-rss_port: PASS worst clock transition 44.1 ps (limit 45), both modes at SS and FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 7b7551b
+     - ee39ca4
+   * - clock pins over 45 ps at SS, worst
+     - 15, 50.8 ps
+     - 0, 44.1 ps
+   * - worst clock transition at FF
+     - 42.7 ps
+     - 33.9 ps
+   * - ``clk`` insertion / skew at SS, flat
+     - 267.3 / 43.1 ps
+     - 262.9 / 41.2 ps
+   * - ``clk`` insertion / skew at SS, clock stage estimate
+     - 284.9 / 43.6 ps
+     - 271.8 / 40.9 ps
+   * - setup / hold after global route's repair (estimate)
+     - +30.5 / +9.8 ps (FF)
+     - +35.0 / +9.8 ps (FF)
+   * - flat setup / hold, both modes at SS and FF
+     - +51.4 / +5.6 ps
+     - +51.4 / +5.8 ps
+   * - detailed route
+     - 0 violations
+     - 0 violations
+   * - logic cells after routing, standard cell area
+     - 25,384, 3,440.6 um2
+     - 25,283, 3,433.3 um2
+
+Every own check of the partition passes on ee39ca4 (scan shift, clock tree 262.9 / 41.2 ps,
+trunk share 91.0% of 1,978.5 um, scan-in reach, SLVT 0.4%, flat timing, flat clock, clock
+transition, floorplan, reset check). The worst pin left is the output of the FIFO macro's clock
+buffer, 0.9 ps under the limit. It drives the two clock pins of one register file and is not
+split, since the estimate reads its loads under 40 ps.
+
+Still open
+----------
+
+The top has not been built with this tree stage or on this partition, so its clock transition
+check has not run. In the build of 5e7d806 six inputs of level-4 buffers on the root net of a
+gated landing clock read 98.3 ps at SS, the same shape as the partition's window gate, and the
+new split applies to such a net at the top too.

@@ -12,10 +12,12 @@ for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four 
 
 ![rss_top after routing (build of a87e2a7, the top's repair stage on at 5e7d806)](runs/rss_top_5e7d806_final.png)
 
-**The partition reads SIGNOFF PASS at a87e2a7 with every own check passing. The top is not
-signed off: in the build of 5e7d806 it reads SIGNOFF FAIL on one check, electrical (six pins of
-one gated clock net over the 90 ps transition limit), with the 28 others passing, and SIGNOFF
-OPEN with that miss in `signoff/pending`; three of its own checks miss by a few picoseconds.**
+**The partition reads SIGNOFF PASS at ee39ca4 with every own check passing, the clock
+transition on every clock pin included. The top is not signed off: in the build of 5e7d806, on
+the partition of a87e2a7, it reads SIGNOFF FAIL on one check, electrical (six pins of one gated
+clock net over the 90 ps transition limit), with the 28 others passing, and SIGNOFF OPEN with
+that miss in `signoff/pending`; three of its own checks miss by a few picoseconds. The top has
+not been built on the partition of ee39ca4.**
 
 Release 1.0 is commit 667b1cd (`doc/release.rst`), and 63d1946 was signed off at both levels
 (`runs/clean_signoff_63d1946.rst`). Since then the crossbar's head-of-line blocking, which held
@@ -26,14 +28,19 @@ frames of one bank still held the ports in step, so 2a25097 and a87e2a7 split ea
 descriptor FIFO into four queues, one for each bank, that send a descriptor only with a credit
 of its bank's landing entries at the top.
 
-`make signoff`'s steps in a clean clone from an empty build folder at a87e2a7, with the top's
-repair stage and all after it run again at 5e7d806 and both sign-off runs recording
+The partition was built alone in a clean clone from an empty build folder at 7b7551b, and its
+tree stage and every stage after it ran again with the tree stage of ee39ca4 (the make file's
+content hashes showed the earlier stages' inputs unchanged), with its own checks and a
+recording sign-off run (`runs/clock_transition.rst`). The top's figures are
+from `make signoff`'s steps in a clean clone from an empty build folder at a87e2a7, with the
+top's repair stage and all after it run again at 5e7d806 and both sign-off runs recording
 (`runs/clean_signoff_a87e2a7.rst`):
 
-- `rss_port`: SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and
-  record not applicable) on the frozen outline (7,842.9 um2 against the locked 7,843). Setup
-  +51.4 ps, hold +5.6 ps. Every own check passes, the clock trunk's share with 91.2%.
-- `rss_top`: SIGNOFF FAIL, 28 checks passed and electrical failed (frozen, antenna, rebuilt,
+- `rss_port` at ee39ca4: SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
+  faults and record not applicable) on the frozen outline (7,842.9 um2 against the locked
+  7,843). Setup +51.4 ps, hold +5.8 ps. Every own check passes, the clock transition with
+  44.1 ps at SS on the worst of 3,321 clock pins and the clock trunk's share with 91.0%.
+- `rss_top` at 5e7d806: SIGNOFF FAIL, 28 checks passed and electrical failed (frozen, antenna, rebuilt,
   faults and record not applicable). Setup 0 ps at SS (a borrowing lock-up latch), hold
   +0.7 ps at FF, IR drop 1.19% / 0.89%, routing 0 violations, drc and lvs pass. The six pins
   over the transition limit, 98.3 ps at SS and 101.4 ps at FF against 90 ps, are inputs of
@@ -57,23 +64,23 @@ rests on typical-only views with a 10% derate and is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS with the long-life derates | setup +51.4 ps, hold +5.6 ps (sign-off, extracted); flat +51.4 / +5.6 ps | sign-off and flat timing of rss_port, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
+| core clock, partition | 1.0 GHz at SS with the long-life derates | setup +51.4 ps, hold +5.8 ps (sign-off, extracted); flat +51.4 / +5.8 ps | sign-off and flat timing of rss_port, build of ee39ca4 (`runs/clock_transition.rst`) |
 | core clock, top | 1.0 GHz at SS | sign-off, extracted, partitions by their views: setup 0 ps at SS (a borrowing lock-up latch; output ports +11.8 ps), hold +0.7 ps at FF; flat with the partitions' parasitics: setup -1.1 ps at SS, hold -1.9 ps at FF (open) | sign-off and flat timing of rss_top, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
 | latency, last tuple beat to descriptor | at most 18 cycles | 16 cycles; 15 for each of 64 frames sent alone after the sustained traffic | bench `latency`, bench `workload` |
 | minimum frames on every port | at least 200 Gb/s | 200 Gb/s on every port with 16 frames of one bank in a row on every port in step and one port late: held from reset with no refusal (port 3 241 cycles late), and the backlog gone 1,522 cycles after a refusal of 1,200 cycles; with four frames of one bank in a row, gone 1,088 cycles after a refusal of 1,000 cycles and held with a port 700 cycles late; 336 Gb/s on the slowest port offered back to back (332.6 Gb/s in the `workload` run's order); 64 of 64 flows in order | bench `skewed_spray`, bench `workload` (top's sign-off run, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`)) |
 | partition size | about 22,000 cells | 18,702 synthesized | sign-off of rss_port |
 | top size | about 38,000 own cells (corrected from the first estimate of 17,000) | 44,797 synthesized (41,648 without buffers and ties; the crossbar's landing entries and credits added about 4,500); sign-off counts 41,630 buffers and ties aside | sign-off of rss_top |
-| partition starting utilization | 52% | 54.6% in the frozen 84.24 um core (52.0% before the per-bank queues) | placement, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
+| partition starting utilization | 52% | 54.6% in the frozen 84.24 um core (52.0% before the per-bank queues) | placement, builds of a87e2a7 and ee39ca4 (`runs/clean_signoff_a87e2a7.rst`) |
 | outline | 2:1, partitions in a row on the south edge | 405.888 x 202.944 um (82,372.5 um2, goal at most 82,373), partitions 88.56 x 88.56 um (7,842.9 um2, goal at most 7,843) | floorplan check and die-area goals, build of a87e2a7 (`runs/clean_signoff_a87e2a7.rst`) |
-| SLVT share | at most 25% per level | 0.4% partition (91 of 25,384 cells); 0.5% top (354 of 71,338) | level figures, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
-| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 267.3 / 43.1 ps at SS; block `clk` 593.9 / 67.3 ps at SS, flat (open, 3.9 ps over) | clock check and flat timing, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
-| port skew at the port registers | sign-off's bar (50 ps) | partition 23.2 ps at SS, 0 of 501 over; top 20.8 ps at SS, 0 of 287 over | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
-| clock transition | 45 ps | partition 33.0 ps at TT, 0 of 2,600 pins over; top 26.0 ps at TT, 0 of 12,775 over | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
-| data transition | 90 ps | partition 70.1 ps at SS, 0 pins over; top 98.3 ps at SS and 101.4 ps at FF, 6 pins over, all on the root net of one gated landing clock (open) | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
-| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 91.2% of 1,976.8 um; top 93.0% of 23,444.0 um on M6 and M7 | trunk check, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
-| static IR drop | 1.5% per level | partition 0.45% VDD, 0.69% VSS; top 1.19% VDD, 0.89% VSS | sign-off's ir check, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
-| routing | no violation | partition 0, drc and lvs pass; top: sign-off's routing check 0, drc (173 of 861 windows) and lvs pass; the router's own count after the top's repair stage 18 (open) | route summaries and sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
-| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (28 passed, 6 not applicable in its recording run); rss_top SIGNOFF FAIL on electrical alone (28 passed, 5 not applicable in its recording run); SIGNOFF OPEN with that row in `signoff/pending` (29 passed, the recorded figures matched) | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| SLVT share | at most 25% per level | 0.4% partition (91 of 25,283 cells, build of ee39ca4); 0.5% top (354 of 71,338) | level figures, partition build of ee39ca4, top build of a87e2a7 from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| clock insertion and skew | 350 / 80 ps in a partition, 590 / 100 ps across the block | partition 262.9 / 41.2 ps at SS (build of ee39ca4); block `clk` 593.9 / 67.3 ps at SS, flat, on the partition of a87e2a7 (open, 3.9 ps over) | clock check and flat timing, partition build of ee39ca4 (`runs/clock_transition.rst`), top build of a87e2a7 from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| port skew at the port registers | sign-off's bar (50 ps) | partition 23.6 ps at SS, 0 of 501 over (build of ee39ca4); top 20.8 ps at SS, 0 of 287 over | sign-off, partition build of ee39ca4, top build of a87e2a7 from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| clock transition | 45 ps on every clock pin | partition 44.1 ps at SS, 0 of 3,321 clock pins over, both modes at SS and FF (build of ee39ca4; 50.8 ps on 15 pins before, build of 7b7551b); top not run by the own check (its sign-off read 98.3 ps at SS on six clock pins in the build of 5e7d806, open) | the own clock transition check, partition builds of 7b7551b and ee39ca4 (`runs/clock_transition.rst`); sign-off's electrical check of the top, build of 5e7d806 |
+| data transition | 90 ps | partition 71.15 ps at SS, 0 pins over (build of ee39ca4); top 98.3 ps at SS and 101.4 ps at FF, 6 pins over, all on the root net of one gated landing clock (open) | sign-off, partition build of ee39ca4, top build of a87e2a7 from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 91.0% of 1,978.5 um (build of ee39ca4); top 93.0% of 23,444.0 um on M6 and M7 | trunk check, partition build of ee39ca4, top build of a87e2a7 from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| static IR drop | 1.5% per level | partition 0.45% VDD, 0.69% VSS (build of ee39ca4); top 1.19% VDD, 0.89% VSS | sign-off's ir check, partition build of ee39ca4, top build of a87e2a7 from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| routing | no violation | partition 0, drc and lvs pass (build of ee39ca4); top: sign-off's routing check 0, drc (173 of 861 windows) and lvs pass; the router's own count after the top's repair stage 18 (open) | route summaries and sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
+| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (28 passed, 6 not applicable in its recording run, build of ee39ca4); rss_top SIGNOFF FAIL on electrical alone (28 passed, 5 not applicable in its recording run); SIGNOFF OPEN with that row in `signoff/pending` (29 passed, the recorded figures matched) | sign-off, build of a87e2a7, the top from its repair stage at 5e7d806 (`runs/clean_signoff_a87e2a7.rst`) |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
@@ -85,18 +92,24 @@ top and 7,843 um2 for the partition).
 
 Closed: the interface and specification, the reference model and its generated cases, the two
 Murphi models, the RTL of both levels, the self-checking bench (twelve runs, among them the
-replaced-flow outcome of review items M1 and M2, a context-retry merge case, a workload run that
+replaced-flow outcome of review items M1 and M2, a core reset just before a ring word comes
+back, which must not run the access again, a context-retry merge case, a workload run that
 checks its own throughput, order and latency figures, and `skewed_spray`, which checks the rate
 under runs of 16 and of four frames of one bank on every port in step), coverage (100% of lines
 and 99.5% of branches in the partition, 99.8% and 99.6% at the top), mutants (28 of 30 and 18 of
 20 control mutants in the partition, 27 of 30 and 18 of 20 at the top, each survivor read in
 `runs/verification.rst`), the constraints of both levels and modes, the design reviews of the
 mends (`doc/design_review.rst`, X1 to X8 and Q1 to Q10), the partition's layout and sign-off
-at a87e2a7, and the top's layout to GDS and views with every sign-off check but electrical
-passing (build of 5e7d806). `make ci` passes on a clean clone of 7bb1145.
+at ee39ca4 with every clock pin within 45 ps, and the top's layout to GDS and views with every
+sign-off check but electrical passing (build of 5e7d806). `make ci` passes on a clean clone of
+ee39ca4 (610 s).
 
 Open:
 
+- The top has not been built at ee39ca4. Its figures come from the build of 5e7d806 on the
+  partition of a87e2a7, before the tree stage held clock nets to 40 ps in the estimate and
+  before the partition's clock came 4.4 ps earlier at SS. Its clock transition check
+  (`clock-transition-rss_top`) has therefore not run.
 - The top is not signed off. In the build of 5e7d806 the sign-off command fails its electrical
   check alone: six inputs of level-4 buffers on the root net of the gated clock
   `u_xbar.g_landing[0].g_entry[1].head_clock` read 93.1 to 101.4 ps at FF against 90 ps. The
@@ -142,6 +155,23 @@ own checks' verdicts to it.
 RTL freeze: the RTL was frozen at 10fc27e and changed since only at af1e106 and at 2a25097 and
 a87e2a7, for the crossbar and ring node mends above. A later change needs a reason from a
 report, a review or a failing test.
+
+## Known issues
+
+- The sign-off command's electrical check holds every pin to the 90 ps data limit, and its
+  clocks check reads the 45 ps clock limit at the clock sinks at TT only. A clock buffer or
+  clock gate over 45 ps, or any clock pin over it at SS or FF, therefore passes sign-off. The
+  own check `clock-transition-LEVEL` (`make flat-timing`) stands in: it traces every clock
+  network through buffers, inverters and clock gates and holds each pin to 45 ps in both modes
+  at SS and FF on the extraction.
+- `rss_port:electrical:slew/func/SS` and `rss_port:electrical:slew/shift/SS` against the SDC's
+  45 ps clock limit: 15 clock pins over, up to 50.8 ps, in the partition of a87e2a7 (and of
+  7b7551b). None is over in the build of ee39ca4, whose worst clock pin reads 44.1 ps at SS.
+- `rss_top:electrical:slew/func/SS`, `slew/shift/SS`, `slew/func/FF` and `slew/shift/FF` against
+  the 45 ps clock limit: in the build of 5e7d806 six clock pins on the root net of the gated
+  clock `u_xbar.g_landing[0].g_entry[1].head_clock` read 98.3 ps at SS and 101.4 ps at FF, and
+  other clock pins of that top were not measured against 45 ps. Sign-off shows those six
+  against 90 ps, which is their row in `signoff/pending`.
 
 ## Tools
 
