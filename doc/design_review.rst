@@ -471,10 +471,11 @@ its tree stage, clock stage and global route (C13 to C19).
      - After the tree is built the flow sets the clock limit on the clock network's pins by name,
        and the tree and clock stages report and repair sinks against 35 ps in the estimate, so
        that the balance is made on leaves that the repair stage will keep.
-     - partly. The timer refuses the limit on pins or nets (STA-0100), so it is still not
-       applied. The tree and clock stages count the sinks above 45 ps instead (34 at the tree
-       stage of the revised plan, led by ring clock flops moved onto a wire buffer). The clock
-       stage's count has not run
+     - partly. The timer refuses the limit on pins or nets (STA-0100), so the flow's repairs
+       still do not apply it. The tree and clock stages count the sinks above 45 ps, the tree
+       stage holds every clock net to 40 ps in its estimate, and the own clock transition check
+       holds every clock pin, buffers and clock gates included, to 45 ps at SS and FF on the
+       extraction (partition of ee39ca4: 44.1 ps, ``runs/clock_transition.rst``)
 
 Review of the split bank pipeline
 ---------------------------------
