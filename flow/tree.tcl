@@ -1519,50 +1519,85 @@ if {[dict size $partition_pins] || [llength $port_units]} {
 # clock_split_target_ps gets a clone of the buffer beside it, which takes the loads on one side of
 # the cut where their spread along its wider side is least. Halves add one load to the net in
 # front, a clock gate's output for a gated root, and leave the arrivals where they were. A half
-# still over the target is halved again in the next round. The top's trunks and feeds keep their
-# runs, which carry a rule of their own and are balanced as built.
+# still over the target is halved again in the next round. A split is undone when it takes less
+# than 1 ps off its worst load, or puts the net in front over the target, since the buffer's
+# input slew then sets its loads' and more clones would only load that net further. The top's
+# trunks and feeds keep their runs, which carry a rule of their own and are balanced as built.
 lappend balance_lines {*}$port_net_lines
 set delay_fanout $split_fanout
-for {set round 1} {$round <= 3} {incr round} {
+set split_kept 0
+set split_undone 0
+set unsplit {}
+set splits {}
+for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
-  set split_nets {}
+  foreach split $splits {
+    lassign $split inst clone moved before input_before
+    set after [expr {max([worst_load_slew [output_of $inst]], [worst_load_slew [output_of $clone]])}]
+    set input_after [worst_load_slew [[$inst findITerm A] getNet]]
+    if {$after < $before - 1.0 && ($input_after <= $clock_split_target_ps || $input_after <= $input_before)} {
+      incr split_kept
+      continue
+    }
+    set clone_net [output_of $clone]
+    foreach load $moved {
+      $load disconnect
+      $load connect [output_of $inst]
+    }
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+    dict set unsplit [$inst getName] 1
+    incr split_undone
+    lappend balance_lines [format "%-28s %s, worst load %.1f ps, then %.1f ps, net in front %.1f ps, then %.1f ps" \
+      clock_net_split_undone [$inst getName] $before $after $input_before $input_after]
+  }
+  set splits {}
+  if {$round > 3} {
+    break
+  }
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm Y] eq "NULL"} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst findITerm Y] eq "NULL"
+        || [dict exists $unsplit [$inst getName]] || [regexp {^clkbuf_(feed|ports|trunk)_} [$inst getName]]} {
       continue
     }
     set net [output_of $inst]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [loads_of $net]] < 2
-        || [regexp {^clkbuf_(feed|ports|trunk)_} [$inst getName]]} {
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [loads_of $net]] < 2} {
       continue
     }
     set slew [worst_load_slew $net]
     if {$slew > $clock_split_target_ps} {
-      lappend split_nets [list $inst $slew]
+      lappend splits [list $inst $slew]
     }
   }
-  foreach entry $split_nets {
+  if {![llength $splits]} {
+    break
+  }
+  set made {}
+  foreach entry $splits {
     lassign $entry inst slew
     set loads [loads_of [output_of $inst]]
+    set input [[$inst findITerm A] getNet]
+    set input_before [worst_load_slew $input]
     set split_fanout [expr {[llength $loads] - 1}]
     lassign [split_groups [lmap load $loads {concat [iterm_centre $load] [list $load]}]] kept moved
+    set split_fanout $delay_fanout
     lassign [$inst getLocation] x y
     set name [$inst getName]_split
     for {set index 1} {[$block findInst $name$index] ne "NULL"} {incr index} {}
     set clone [add_buffer [[$inst getMaster] getName] $name$index \
-      $x [expr {$y + [[$inst getMaster] getHeight]}] [[$inst findITerm A] getNet]]
-    foreach point $moved {
-      set load [lindex $point 2]
+      $x [expr {$y + [[$inst getMaster] getHeight]}] $input]
+    set moved_loads [lmap point $moved {lindex $point 2}]
+    foreach load $moved_loads {
       $load disconnect
       $load connect [output_of $clone]
     }
+    lappend made [list $inst $clone $moved_loads $slew $input_before]
     lappend balance_lines [format "%-28s round %d, %s, %d loads at up to %.1f ps, %d moved to %s" clock_net_split \
-      $round [$inst getName] [llength $loads] $slew [llength $moved] [$clone getName]]
+      $round [$inst getName] [llength $loads] $slew [llength $moved_loads] [$clone getName]]
   }
-  set split_fanout $delay_fanout
-  if {![llength $split_nets]} {
-    break
-  }
+  set splits $made
 }
+lappend balance_lines [format "%-28s %d kept, %d undone" clock_net_splits $split_kept $split_undone]
 
 global_connect
 detailed_placement
