@@ -987,7 +987,8 @@ Above the leaves the tree stage holds every clock net to 40 ps in the estimate. 
 clock port's net that is over it moves towards the pin, since the SDC drives the port with a
 small buffer. A buffer's clock net that is over it gets a clone of the buffer beside it, which
 takes the loads on one side of the best cut, so that a gated clock's root reaches its far
-level-4 buffers from two drivers. The flat timing check then holds every pin of the clock
+level-4 buffers from two drivers. A split that takes less than 1 ps off its worst load, as where
+the wire to one far load sets it, or that puts the net in front over 40 ps, is undone. The flat timing check then holds every pin of the clock
 networks, buffers and clock gates as well as sinks, to 45 ps at SS and FF on the extraction.
 
 Floorplan

@@ -1520,9 +1520,9 @@ if {[dict size $partition_pins] || [llength $port_units]} {
 # the cut where their spread along its wider side is least. Halves add one load to the net in
 # front, a clock gate's output for a gated root, and leave the arrivals where they were. A half
 # still over the target is halved again in the next round. A split is undone when it takes less
-# than 1 ps off its worst load, or puts the net in front over the target, since the buffer's
-# input slew then sets its loads' and more clones would only load that net further. The top's
-# trunks and feeds keep their runs, which carry a rule of their own and are balanced as built.
+# than 1 ps off its worst load, as where the wire to one far load sets it, or when it puts the
+# net in front over the target, and that buffer is not split again. The top's trunks and feeds
+# keep their runs, which carry a rule of their own and are balanced as built.
 lappend balance_lines {*}$port_net_lines
 set delay_fanout $split_fanout
 set split_kept 0
