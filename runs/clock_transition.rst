@@ -45,7 +45,10 @@ The tree stage (ee39ca4) holds the clock nets above the leaves to 40 ps in its p
 estimate. While a load of a clock port's net is over 40 ps, the buffer on it farthest from the
 pin moves a tenth of the way towards the pin. A buffer's clock net over 40 ps gets a clone of
 its buffer beside it, which takes the loads on one side of the best cut, and a half still over
-40 ps is halved again.
+40 ps is halved again. From 3c324a4 a split is undone when it takes less than 1 ps off its
+worst load or puts the net in front over 40 ps. That changes nothing in the partition, whose
+tree stage database came out byte-identical at 3c324a4 and at c00f85d, so every figure below
+holds for them too.
 
 .. code-block:: text
 
@@ -107,10 +110,34 @@ transition, floorplan, reset check). The worst pin left is the output of the FIF
 buffer, 0.9 ps under the limit. It drives the two clock pins of one register file and is not
 split, since the estimate reads its loads under 40 ps.
 
+The top's tree stage
+--------------------
+
+To see that the stage runs at the top, the top was synthesized, placed and taken through its
+tree stage on this partition's views, in the same clone, and no further. With the halving
+repeated over three rounds and no check, the tree stage at ee39ca4 made 144 splits, and the
+landing clock gates' outputs, which fed every clone, rose to 119.6 ps in the estimate
+(``clock_load_transition 11 nets above 45 ps``), while on some nets the worst load did not
+move at all when its net was halved, since the wire to that one load sets it. With the check of
+3c324a4 two such splits were undone for taking nothing off (a landing root and bank 2's
+``cb_clock``, 50.4 and 49.3 ps before and after) and three for putting their clock gate's output
+over 40 ps (banks 1 and 2's ``ca_clock`` and bank 2's ``rd_clock``, 46.1 to 46.4 ps there):
+
+.. code-block:: text
+
+   clock_port_net               clk, loads at up to 18.3 ps, 0 moves towards the pin, then 18.3 ps
+   clock_net_splits             71 kept, 5 undone
+   clock_net_split_undone       clkbuf_0_u_xbar.g_landing\[1\].g_entry\[3\].head_clock, worst load 50.4 ps, then 50.4 ps, net in front 18.9 ps, then 30.3 ps
+   clock_sink_transition        0 of 12807 above 45 ps
+   clock_load_transition        3 nets above 45 ps, worst 50.5 ps on clknet_0_u_xbar.g_landing\[1\].g_entry\[3\].head_clock
+
+The root net of ``u_xbar.g_landing[0].g_entry[1].head_clock``, whose six pins failed the top's
+sign-off at 98.3 ps in the build of 5e7d806, went from 49.3 ps to 32.1 ps in the estimate with
+one split. The three nets still over 45 ps in the estimate, and every figure after the tree
+stage, wait for a build of the top.
+
 Still open
 ----------
 
-The top has not been built with this tree stage or on this partition, so its clock transition
-check has not run. In the build of 5e7d806 six inputs of level-4 buffers on the root net of a
-gated landing clock read 98.3 ps at SS, the same shape as the partition's window gate, and the
-new split applies to such a net at the top too.
+The top has not been built past its tree stage with these steps or on this partition, so its
+clock transition check has not run.

@@ -13,7 +13,8 @@ for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four 
 ![rss_top after routing (build of a87e2a7, the top's repair stage on at 5e7d806)](runs/rss_top_5e7d806_final.png)
 
 **The partition reads SIGNOFF PASS at ee39ca4 with every own check passing, the clock
-transition on every clock pin included. The top is not signed off: in the build of 5e7d806, on
+transition on every clock pin included; the tree stage of c00f85d gives it a byte-identical
+database, so those figures hold at c00f85d. The top is not signed off: in the build of 5e7d806, on
 the partition of a87e2a7, it reads SIGNOFF FAIL on one check, electrical (six pins of one gated
 clock net over the 90 ps transition limit), with the 28 others passing, and SIGNOFF OPEN with
 that miss in `signoff/pending`; three of its own checks miss by a few picoseconds. The top has
@@ -106,10 +107,13 @@ ee39ca4 (610 s).
 
 Open:
 
-- The top has not been built at ee39ca4. Its figures come from the build of 5e7d806 on the
-  partition of a87e2a7, before the tree stage held clock nets to 40 ps in the estimate and
-  before the partition's clock came 4.4 ps earlier at SS. Its clock transition check
-  (`clock-transition-rss_top`) has therefore not run.
+- The top has not been built at ee39ca4 or later, past its tree stage. Its figures come from
+  the build of 5e7d806 on the partition of a87e2a7, before the tree stage held clock nets to
+  40 ps in the estimate and before the partition's clock came 4.4 ps earlier at SS. Its clock
+  transition check (`clock-transition-rss_top`) has therefore not run. Its tree stage at
+  3c324a4, run on the new partition as a test of the stage, left 3 clock nets over 45 ps in
+  the estimate (worst 50.5 ps, where halving the net took nothing off) and no sink over 45 ps
+  (`runs/clock_transition.rst`).
 - The top is not signed off. In the build of 5e7d806 the sign-off command fails its electrical
   check alone: six inputs of level-4 buffers on the root net of the gated clock
   `u_xbar.g_landing[0].g_entry[1].head_clock` read 93.1 to 101.4 ps at FF against 90 ps. The
