@@ -15,9 +15,10 @@ figures as the build of a87e2a7 (flat setup +51.4 ps and hold +5.6 ps, ``clk`` 2
 43.1 ps). A second clean clone took that build's stages up to the scan stitch, whose inputs are
 unchanged, and ran the tree stage and every stage after it with the tree stage of ee39ca4.
 That stage's last edit, which leaves the top's trunks and feeds out of the splits, ran it again
-at ee39ca4, and its database came out byte-identical, so the later stages stood. Then ``make
-own-checks LEVEL=rss_port`` and ``signoff run signoff/rss_port.toml --record -j 4``, which read SIGNOFF
-PASS (28 passed) and wrote the partition's rows of ``runs/signoff.csv``. The top was not built.
+at ee39ca4, and its database came out byte-identical, so the later stages stood. ``make
+own-checks LEVEL=rss_port`` then ran every own check of the partition, and ``signoff run
+signoff/rss_port.toml --record -j 4`` read SIGNOFF PASS (28 passed) and wrote the partition's
+rows of ``runs/signoff.csv``. The top was built only as far as its tree stage (below).
 
 Before: the partition of 7b7551b
 --------------------------------
@@ -34,9 +35,9 @@ Fourteen of the 15 pins are the inputs of the level-4 buffers below the key wind
 (``u_hash.g_multi_pass.u_window_gate``), 45.1 to 50.8 ps. The tree builder drove all 16 of them,
 BUFx24 each and spread over 38 x 18 um, from one BUFx24 at the gate, so the root net's wire set
 their transition (50.4 ps in the tree stage's estimate, 50.8 ps extracted). The fifteenth is the
-input of the macro tree's root ``clkbuf_0_clk`` at 46.4 ps. The SDC drives the ``clk`` port with
-a BUFx4, and the tree builder put that root at the centre of the partition, 51 um from the pin
-on the north edge.
+input of the root buffer ``clkbuf_0_clk`` at 46.4 ps, which shares the port's net with the delay
+chain to the register tree's root. The SDC drives the ``clk`` port with a BUFx4, and the tree
+builder put that root at the centre of the partition, 51 um from the pin on the north edge.
 
 Fix
 ---

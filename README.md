@@ -7,7 +7,7 @@ queue in a 512-entry indirection table. The top (`rss_top`) sends each descripto
 flow-tracker banks, which deliver packets in sequence order per flow, stage early ones within a
 16-packet window and release them when the gap fills or on a timeout. It is implemented on ASAP7
 for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four partitions of
-25,384 logic cells after routing (taps, fill and ties aside; build of a87e2a7) and a top of
+25,283 logic cells after routing (taps, fill and ties aside; build of ee39ca4) and a top of
 44,797 synthesized cells, in a die of 405.888 x 202.944 um.
 
 ![rss_top after routing (build of a87e2a7, the top's repair stage on at 5e7d806)](runs/rss_top_5e7d806_final.png)
@@ -18,7 +18,7 @@ database, so those figures hold at c00f85d. The top is not signed off: in the bu
 the partition of a87e2a7, it reads SIGNOFF FAIL on one check, electrical (six pins of one gated
 clock net over the 90 ps transition limit), with the 28 others passing, and SIGNOFF OPEN with
 that miss in `signoff/pending`; three of its own checks miss by a few picoseconds. The top has
-not been built on the partition of ee39ca4.**
+not been built past its tree stage on the partition of ee39ca4.**
 
 Release 1.0 is commit 667b1cd (`doc/release.rst`), and 63d1946 was signed off at both levels
 (`runs/clean_signoff_63d1946.rst`). Since then the crossbar's head-of-line blocking, which held
@@ -41,8 +41,8 @@ top's repair stage and all after it run again at 5e7d806 and both sign-off runs 
   faults and record not applicable) on the frozen outline (7,842.9 um2 against the locked
   7,843). Setup +51.4 ps, hold +5.8 ps. Every own check passes, the clock transition with
   44.1 ps at SS on the worst of 3,321 clock pins and the clock trunk's share with 91.0%.
-- `rss_top` at 5e7d806: SIGNOFF FAIL, 28 checks passed and electrical failed (frozen, antenna, rebuilt,
-  faults and record not applicable). Setup 0 ps at SS (a borrowing lock-up latch), hold
+- `rss_top` at 5e7d806: SIGNOFF FAIL, 28 checks passed and electrical failed (frozen,
+  antenna, rebuilt, faults and record not applicable). Setup 0 ps at SS (a borrowing lock-up latch), hold
   +0.7 ps at FF, IR drop 1.19% / 0.89%, routing 0 violations, drc and lvs pass. The six pins
   over the transition limit, 98.3 ps at SS and 101.4 ps at FF against 90 ps, are inputs of
   level-4 buffers on the root net of the gated clock of one landing entry of the crossbar, and
@@ -118,8 +118,9 @@ Open:
   check alone: six inputs of level-4 buffers on the root net of the gated clock
   `u_xbar.g_landing[0].g_entry[1].head_clock` read 93.1 to 101.4 ps at FF against 90 ps. The
   net's wire sets them, since its root buffer at SLVT lowered them by under 1 ps (a scratch
-  run), so the mend is a buffer nearer those loads or a new route of the net, which no stage
-  makes yet.
+  run). Since 3c324a4 the tree stage gives that root a second buffer for half of its loads,
+  which took their estimate from 49.3 to 32.1 ps at the tree stage; the routed figure waits for
+  a build of the top.
 - Three own checks of the top miss in the same build: flat timing reads setup -1.1 ps at SS
   (a partition's output to `scan_out[0]`) and hold -1.9 ps at FF (`rx0_tdata[4]` into
   partition 0), where the sign-off command, timing the partitions by their views, reads
