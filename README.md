@@ -103,7 +103,7 @@ and 99.5% of branches in the partition, 99.8% and 99.6% at the top), mutants (28
 mends (`doc/design_review.rst`, X1 to X8 and Q1 to Q10), the partition's layout and sign-off
 at ee39ca4 with every clock pin within 45 ps, and the top's layout to GDS and views with every
 sign-off check but electrical passing (build of 5e7d806). `make ci` passes on a clean clone of
-ee39ca4 (610 s).
+2adf055 (586 s).
 
 Open:
 
