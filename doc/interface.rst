@@ -582,8 +582,8 @@ the last few cycles before the reset may also run once more after the clear, so 
 may not be found in the register afterwards. Its word comes back once either way, and the word
 that the host sends next is carried out as sent. An access whose word has come back on
 ``ring_out`` by the third rising edge of ``clk`` after ``rst_n`` falls has ended and never runs
-again, so its write is gone after the clear (TIMEOUT, written just before such a reset, reads
-4,096 afterwards).
+again, so a register that the reset clears holds its reset value after the clear (TIMEOUT,
+written just before such a reset, reads 4,096 afterwards).
 
 While ``ring_rst_n`` is low, every node's ring word register and holding register are
 cleared and ``ring_out_ready`` is 0. An access in flight is lost and never comes back, so the
