@@ -319,6 +319,17 @@ foreach clock [expr {$level eq "rss_top" ? {clk ring_clk} : {}}] {
     incr index
   }
   dict set trunk_ends $clock [list $end $end_x $end_y]
+
+  # The core clock's shared run is in the repair flavour. Every sink of both levels lies behind
+  # it, and at SS it takes about 19 ps off the insertion that the 590 ps limit holds.
+  if {$clock eq "clk"} {
+    set fast_master [[ord::get_db] findMaster [string map [list _$base_vt _$repair_vt] $cts_root_buffer]]
+    $trunk_root swapMaster $fast_master
+    for {set hop 1} {[set inst [$block findInst clkbuf_trunk_${clock}_run$hop]] ne "NULL"} {incr hop} {
+      $inst swapMaster $fast_master
+    }
+    puts "tree: $hop buffers of the clk trunk in the repair flavour"
+  }
   if {[llength [loads_of $clock_net]] != 1} {
     error "$clock drives [llength [loads_of $clock_net]] loads beside its trunk's root"
   }
@@ -1520,16 +1531,16 @@ if {[dict size $partition_pins] || [llength $port_units]} {
 # the cut where their spread along its wider side is least. Halves add one load to the net in
 # front, a clock gate's output for a gated root, and leave the arrivals where they were. A half
 # still over the target is halved again in the next round. A split is undone when it takes less
-# than 1 ps off its worst load, as where the wire to one far load sets it, or when it puts the
-# net in front over the target, and that buffer is not split again. The top's trunks and feeds
-# keep their runs, which carry a rule of their own and are balanced as built.
+# than 1 ps off its worst load or puts the net in front over the target, and that buffer is not
+# split again. The top's trunks and feeds keep their runs, which carry a rule of their own and
+# are balanced as built.
 lappend balance_lines {*}$port_net_lines
 set delay_fanout $split_fanout
 set split_kept 0
 set split_undone 0
 set unsplit {}
 set splits {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   foreach split $splits {
     lassign $split inst clone moved before input_before
@@ -1552,7 +1563,7 @@ for {set round 1} {$round <= 4} {incr round} {
       clock_net_split_undone [$inst getName] $before $after $input_before $input_after]
   }
   set splits {}
-  if {$round > 3} {
+  if {$round > 5} {
     break
   }
   foreach inst [$block getInsts] {
@@ -1569,6 +1580,20 @@ for {set round 1} {$round <= 4} {incr round} {
       lappend splits [list $inst $slew]
     }
   }
+
+  # A buffer below another one that splits in this round waits for the next, since its clone
+  # would add a load to the net being halved
+  set chosen [dict create]
+  foreach entry $splits {
+    dict set chosen [[lindex $entry 0] getName] 1
+  }
+  set splits [lmap entry $splits {
+    set front [driver_of [[[lindex $entry 0] findITerm A] getNet]]
+    if {$front ne "" && [dict exists $chosen [[$front getInst] getName]]} {
+      continue
+    }
+    set entry
+  }]
   if {![llength $splits]} {
     break
   }
