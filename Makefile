@@ -223,14 +223,17 @@ $(BUILD)/6_1_cts.odb: $(HASH)/6_1_cts
 	$(call run,6_1_cts,$(RUN_OPENROAD) flow/cts.tcl)
 cts: $(BUILD)/6_1_cts.odb
 
-# Global route and its repair, where the level is judged before the detailed route
-$(HASH)/6_2_groute: $(BUILD)/6_1_cts.odb flow/route.tcl flow/summary.tcl $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
+# Clock net splits, global route and its repair, where the level is judged before the detailed
+# route
+$(HASH)/6_2_groute: $(BUILD)/6_1_cts.odb flow/route.tcl flow/summary.tcl flow/clock_leaf.tcl $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
 	$(stamp)
 $(BUILD)/6_2_groute.odb: $(HASH)/6_2_groute
+	$(call run,6_2_clock,ROUTE_STEP=clock $(RUN_OPENROAD) flow/route.tcl)
 	$(call run,6_2_groute,ROUTE_STEP=global $(RUN_OPENROAD) flow/route.tcl)
 route-global: $(BUILD)/6_2_groute.odb
 
-$(HASH)/6_2_route: $(BUILD)/6_2_groute.odb flow/route.tcl flow/summary.tcl flow/trunk_guides.tcl $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
+$(HASH)/6_2_route: $(BUILD)/6_2_groute.odb flow/route.tcl flow/summary.tcl flow/clock_leaf.tcl flow/trunk_guides.tcl \
+  $(BACKEND) $(SDC) $(BACK_VIEWS) FORCE
 	$(stamp)
 $(BUILD)/6_2_route.odb: $(HASH)/6_2_route
 	$(call run,6_2_route,ROUTE_STEP=detail $(RUN_OPENROAD) flow/route.tcl)

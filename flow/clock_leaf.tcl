@@ -1,5 +1,10 @@
 # Clock leaf repair: far sinks of a slow leaf net move to a buffer of their own beside them
 
+# Clock pins above the leaves are held to clock_net_target_ps on global-route parasitics and on
+# the extraction. The extraction reads clock pins at up to 1.06 times the global-route estimate,
+# and the limit is 45 ps.
+set clock_net_target_ps 42
+
 # Worst rising or falling slew at a pin in one scene, in ps
 proc clock_pin_slew {pin scene} {
   set worst 0.0
@@ -505,4 +510,100 @@ proc report_clock_leaves {records target_ps limit_ps report parasitics} {
   puts $handle [join $lines \n]
   close $handle
   return $over_limit
+}
+
+# Clock nets above the leaves, driven by a tree buffer, whose worst load is over the target in
+# any loaded scene: {net {worst_ps loads}}. A net below another one found here waits for a later
+# round, since the split above moves its driver. The top's trunk, feed and port runs are balanced
+# as built and stay out, and the leaf nets are left to split_clock_leaves.
+proc clock_net_offenders {target_ps} {
+  sta::worst_slack_cmd max
+  set found [dict create]
+  foreach net [$::block getNets] {
+    set driver [driver_of $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clkbuf_(feed|ports|trunk)_} [$inst getName]]} {
+      continue
+    }
+    set loads [loads_of $net]
+    set above_leaves 0
+    foreach load $loads {
+      if {[regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+        set above_leaves 1
+      }
+    }
+    if {[llength $loads] < 2 || !$above_leaves} {
+      continue
+    }
+    set worst [tcl::mathfunc::max {*}[dict values [worst_slews [lmap load $loads {sta_pin $load}]]]]
+    if {$worst > $target_ps} {
+      dict set found $net [list $worst $loads]
+    }
+  }
+  return [dict filter $found script {net entry} {
+    set input [[[driver_of $net] getInst] findITerm A]
+    expr {[$input getNet] eq "NULL" || ![dict exists $found [$input getNet]]}
+  }]
+}
+
+# Each net found by clock_net_offenders gets a clone of its driver beside it, which takes the half
+# of its loads on one side of the median along the wider side of their spread. The halves keep
+# their level of the tree, and their arrivals move by the clone's share of the wire alone. Writes
+# the report and returns one record for each split, for report_clock_net_splits.
+proc split_clock_nets {target_ps report parasitics} {
+  set offenders [clock_net_offenders $target_ps]
+  set lines [list [format "Clock net splits at %.1f ps in %s, on %s: %d nets" $target_ps \
+    [join [sta::scenes] " and "] $parasitics [dict size $offenders]]]
+  set records {}
+  dict for {net entry} $offenders {
+    lassign $entry worst loads
+    set driver [[driver_of $net] getInst]
+    set input [[$driver findITerm A] getNet]
+    set points [lmap load $loads {concat [pin_point $load] [list $load]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set moved [lmap point [lrange $points [expr {[llength $points] / 2}] end] {lindex $point 2}]
+
+    set clone [add_clock_buffer [[$driver getMaster] getName] [pin_point [$driver findITerm Y]] $input]
+    set name [$clone getName]
+    set output [[$clone findITerm Y] getNet]
+    foreach load $moved {
+      $load disconnect
+      $load connect $output
+    }
+    lappend lines [format "%s (%s): %d loads at up to %.1f ps, %d moved to %s" [$net getName] \
+      [[$driver getMaster] getName] [llength $loads] $worst [llength $moved] $name]
+    lappend records [dict create net [$net getName] clone $name input [$input getName] before $worst]
+  }
+  set handle [open $report w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts "clock net splits: [dict size $offenders] nets over $target_ps ps"
+  return $records
+}
+
+# Worst load of each split's two halves and of the net in front, on the parasitics now loaded,
+# appended to the report
+proc report_clock_net_splits {records report parasitics} {
+  set lines [list "" "After the splits, on $parasitics"]
+  foreach record $records {
+    set halves {}
+    foreach net [list [dict get $record net] [dict get $record clone]_net] {
+      set net [$::block findNet $net]
+      lappend halves [tcl::mathfunc::max {*}[dict values [worst_slews [lmap load [loads_of $net] {sta_pin $load}]]]]
+    }
+    set front [$::block findNet [dict get $record input]]
+    lappend lines [format "%s: worst load %.1f ps, then %.1f and %.1f ps; net in front %s, worst load %.1f ps" \
+      [dict get $record net] [dict get $record before] {*}$halves [$front getName] \
+      [tcl::mathfunc::max {*}[dict values [worst_slews [lmap load [loads_of $front] {sta_pin $load}]]]]]
+  }
+  set handle [open $report a]
+  puts $handle [join $lines \n]
+  close $handle
 }

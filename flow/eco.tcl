@@ -78,9 +78,11 @@ foreach corner {SS FF} {
 set clock_leaf_target_ps 40
 set leaf_nets [dict size [clock_leaf_offenders $clock_leaf_target_ps]]
 lappend summary [format "%-36s %d" before_clock_leaf_nets_over_target $leaf_nets]
+set clock_nets [dict size [clock_net_offenders $clock_net_target_ps]]
+lappend summary [format "%-36s %d" before_clock_nets_over_target $clock_nets]
 
 # A level that meets timing and the electrical limits keeps its routed database as it is
-if {$misses == 0 && $violators == 0 && $leaf_nets == 0} {
+if {$misses == 0 && $violators == 0 && $leaf_nets == 0 && $clock_nets == 0} {
   split_clock_leaves $clock_leaf_target_ps $report.clock_leaf.rpt "extracted parasitics (6_3_eco.routed.spef)"
   save_checkpoint 6_3_eco
   lappend summary [format "%-36s %s" eco "nothing to repair, the routed database is saved unchanged but for the renamed registers"]
@@ -115,7 +117,11 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer($level
 est::set_parasitics_src placement
 global_route -start_incremental
 
-# Far clock sinks first, so that the repairs below time them on their new leaves
+# Clock pins over the target, then far clock sinks, so that the repairs below time them on
+# their new nets
+set clock_net_splits [split_clock_nets $clock_net_target_ps $report.clock_net.rpt \
+  "extracted parasitics (6_3_eco.routed.spef)"]
+lappend summary [format "%-36s %d" clock_net_splits [llength $clock_net_splits]]
 set clock_leaf_splits [split_clock_leaves $clock_leaf_target_ps $report.clock_leaf.rpt \
   "extracted parasitics (6_3_eco.routed.spef)"]
 lappend summary [format "%-36s %d" clock_leaf_buffers \

@@ -1,18 +1,27 @@
-# Global route with repair on its parasitics (ROUTE_STEP=global), then antennas, detailed route
-# and fill (ROUTE_STEP=detail), each from its own checkpoint
+# Clock net splits on global-route parasitics (ROUTE_STEP=clock), global route with repair on its
+# parasitics (ROUTE_STEP=global), then antennas, detailed route and fill (ROUTE_STEP=detail), each
+# from its own checkpoint
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] summary.tcl]
 source [file join [file dirname [info script]] trunk_guides.tcl]
+source [file join [file dirname [info script]] clock_leaf.tcl]
 
 set step $::env(ROUTE_STEP)
-load_checkpoint [dict get {global 6_1_cts detail 6_2_groute} $step]
+load_checkpoint [dict get {clock 6_1_cts global 6_2_clock detail 6_2_groute} $step]
 set ::clock_tree_built 1
 set ::scan_en_free 1
 load_corners
 file mkdir $build_dir/reports
 set report $build_dir/reports/6_2_route
 
-if {$step eq "global"} {
+proc write_summary {file lines} {
+  set handle [open $file w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [exec cat $file]
+}
+
+if {$step ne "detail"} {
   # Overflow by layer from the router's final congestion table
   proc overflow_lines {text stage} {
     set lines {}
@@ -35,9 +44,35 @@ if {$step eq "global"} {
   set layer_mode [expr {$level eq "rss_top" ? {-resistance_aware} : {}}]
   tee -variable route_text [list global_route {*}$layer_mode -congestion_report_file $report.congestion.rpt -verbose]
   set summary [overflow_lines $route_text global]
+  estimate_parasitics -global_routing
+
+  # Clock pins over the target, in a session ahead of the repairs, which then time the new
+  # halves. The resizer stops on the parasitics that database edits leave in its session
+  # (EST-0104), even after a new estimate. The tree stage's estimate gave the top's landing roots,
+  # each a BUFx24 with 16 BUFx24 loads, 49 ps, and the routed level 98 ps. A split in one round
+  # leaves the nets below it for the next.
+  if {$step eq "clock"} {
+    for {set round 1} {$round <= 2} {incr round} {
+      if {![dict size [clock_net_offenders $clock_net_target_ps]]} {
+        break
+      }
+      global_route -start_incremental
+      set records [split_clock_nets $clock_net_target_ps $report.clock_net$round.rpt "global-route parasitics"]
+      lappend summary [format "%-36s %d" clock_net_splits_round_$round [llength $records]]
+      global_connect
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $report.congestion_clock$round.rpt
+      estimate_parasitics -global_routing
+      report_clock_net_splits $records $report.clock_net$round.rpt "global-route parasitics"
+    }
+    lappend summary [format "%-36s %d" clock_nets_over_target [dict size [clock_net_offenders $clock_net_target_ps]]]
+    save_checkpoint 6_2_clock
+    write_summary $report.clock_summary.rpt $summary
+    exit
+  }
+  lappend summary {*}[lrange [split [string trim [exec cat $report.clock_summary.rpt]] \n] [llength $summary] end]
 
   # Repair on global-route parasitics, electrical in the base flavour first
-  estimate_parasitics -global_routing
   repair_electrical
   lappend summary {*}[slack_lines global]
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
@@ -66,6 +101,8 @@ if {$step eq "global"} {
     }
   }
   lappend summary [format "%-36s %d" repaired_clock_inputs_over_80ps $clock_inputs_over]
+  lappend summary [format "%-36s %d" repaired_clock_nets_over_target \
+    [dict size [clock_net_offenders $clock_net_target_ps]]]
 
   # Clock sinks on the global route's layers, which the leaf nets' estimate before it lacks
   set figures [clock_figures [clock_sinks]]
@@ -78,10 +115,7 @@ if {$step eq "global"} {
   }
 
   save_checkpoint 6_2_groute
-  set handle [open $report.global_summary.rpt w]
-  puts $handle [join $summary \n]
-  close $handle
-  puts [exec cat $report.global_summary.rpt]
+  write_summary $report.global_summary.rpt $summary
   exit
 }
 
@@ -117,7 +151,4 @@ lappend summary [format "%-36s %d" instances [llength [$block getInsts]]]
 # output registers
 save_checkpoint 6_2_route
 
-set handle [open $report.summary.rpt w]
-puts $handle [join $summary \n]
-close $handle
-puts [exec cat $report.summary.rpt]
+write_summary $report.summary.rpt $summary
