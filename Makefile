@@ -8,6 +8,10 @@ OPENROAD ?= openroad
 YOSYS ?= yosys
 PYTHON_EXE ?= python3
 THREADS := 6
+# The detailed router's threads. The top's routes are most of its build, and its router held
+# about 32 GB of the machine's 47 at 8 threads.
+ROUTE_THREADS := $(if $(filter rss_top,$(LEVEL)),12,8)
+export ROUTE_THREADS
 
 BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs

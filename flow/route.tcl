@@ -130,6 +130,9 @@ lassign [lift_trunk_guides $clock_layers($level)] lifted_nets lifted_guides lift
 lappend summary [format "%-36s %d guides, %.1f um, on %d nets" trunk_guides_lifted $lifted_guides $lifted_um \
   $lifted_nets]
 
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set route_thread_count $::env(ROUTE_THREADS)
+}
 set_thread_count $route_thread_count
 tee -file $report.route.log [list detailed_route -output_drc $report.drc.rpt -output_maze $report.maze.log -verbose 1]
 set counts [regexp -all -inline {Number of violations = (\d+)} [exec cat $report.route.log]]
