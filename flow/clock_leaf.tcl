@@ -512,10 +512,11 @@ proc report_clock_leaves {records target_ps limit_ps report parasitics} {
   return $over_limit
 }
 
-# Clock nets above the leaves, driven by a tree buffer, whose worst load is over the target in
-# any loaded scene: {net {worst_ps loads}}. A net below another one found here waits for a later
-# round, since the split above moves its driver. The top's trunk, feed and port runs are balanced
-# as built and stay out, and the leaf nets are left to split_clock_leaves.
+# Clock nets whose worst load is over the target in any loaded scene: {net {worst_ps loads kind}}.
+# A net above the leaves driven by a tree buffer is of the kind buffer, and any net driven by a
+# clock gate of the kind gate. A net below another one found here waits for a later round, since
+# the mend above moves or resizes its driver. The top's trunk, feed and port runs are balanced as
+# built and stay out, and the leaf nets of buffers are left to split_clock_leaves.
 proc clock_net_offenders {target_ps} {
   sta::worst_slack_cmd max
   set found [dict create]
@@ -525,42 +526,69 @@ proc clock_net_offenders {target_ps} {
       continue
     }
     set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^clkbuf_(feed|ports|trunk)_} [$inst getName]]} {
+    set loads [loads_of $net]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set kind gate
+    } elseif {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^clkbuf_(feed|ports|trunk)_} [$inst getName]]} {
+      set kind buffer
+      set above_leaves 0
+      foreach load $loads {
+        if {[regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
+          set above_leaves 1
+        }
+      }
+      if {[llength $loads] < 2 || !$above_leaves} {
+        continue
+      }
+    } else {
       continue
     }
-    set loads [loads_of $net]
-    set above_leaves 0
-    foreach load $loads {
-      if {[regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} {
-        set above_leaves 1
-      }
-    }
-    if {[llength $loads] < 2 || !$above_leaves} {
+    if {![llength $loads]} {
       continue
     }
     set worst [tcl::mathfunc::max {*}[dict values [worst_slews [lmap load $loads {sta_pin $load}]]]]
     if {$worst > $target_ps} {
-      dict set found $net [list $worst $loads]
+      dict set found $net [list $worst $loads $kind]
     }
   }
   return [dict filter $found script {net entry} {
-    set input [[[driver_of $net] getInst] findITerm A]
+    set input [[[driver_of $net] getInst] findITerm [expr {[lindex $entry 2] eq "gate" ? "CLK" : "A"}]]
     expr {[$input getNet] eq "NULL" || ![dict exists $found [$input getNet]]}
   }]
 }
 
-# Each net found by clock_net_offenders gets a clone of its driver beside it, which takes the half
-# of its loads on one side of the median along the wider side of their spread. The halves keep
-# their level of the tree, and their arrivals move by the clone's share of the wire alone. Writes
-# the report and returns one record for each split, for report_clock_net_splits.
+# The kit's ICGx2 takes about 70 ps to drive 11.5 fF at SS, ICGx4 39 ps and ICGx5 34 ps, at
+# about the same area
+set clock_gate_upsize {ICGx1 ICGx2 ICGx2 ICGx4 ICGx3 ICGx4 ICGx4 ICGx5}
+
+# Each buffer net found by clock_net_offenders gets a clone of its driver beside it, which takes
+# the half of its loads on one side of the median along the wider side of their spread. The
+# halves keep their level of the tree, and their arrivals move by the clone's share of the wire
+# alone. Each clock gate found goes up one size. Writes the report and returns one record for
+# each change, for report_clock_net_splits.
 proc split_clock_nets {target_ps report parasitics} {
   set offenders [clock_net_offenders $target_ps]
   set lines [list [format "Clock net splits at %.1f ps in %s, on %s: %d nets" $target_ps \
     [join [sta::scenes] " and "] $parasitics [dict size $offenders]]]
   set records {}
   dict for {net entry} $offenders {
-    lassign $entry worst loads
+    lassign $entry worst loads kind
     set driver [[driver_of $net] getInst]
+    set master [[$driver getMaster] getName]
+    if {$kind eq "gate"} {
+      if {![regexp {^(ICGx\d+)_(.*)$} $master -> size flavour] || ![dict exists $::clock_gate_upsize $size]} {
+        lappend lines [format "%s (%s): %d loads at up to %.1f ps, left as it is: no larger gate" [$net getName] \
+          $master [llength $loads] $worst]
+        continue
+      }
+      set bigger [dict get $::clock_gate_upsize $size]_$flavour
+      $driver swapMaster [[ord::get_db] findMaster $bigger]
+      lappend lines [format "%s (%s): %d loads at up to %.1f ps, %s resized to %s" [$net getName] $master \
+        [llength $loads] $worst [$driver getName] $bigger]
+      lappend records [dict create net [$net getName] before $worst]
+      continue
+    }
+
     set input [[$driver findITerm A] getNet]
     set points [lmap load $loads {concat [pin_point $load] [list $load]}]
     set xs [lmap point $points {lindex $point 0}]
@@ -570,7 +598,7 @@ proc split_clock_nets {target_ps report parasitics} {
     set points [lsort -integer -index $axis $points]
     set moved [lmap point [lrange $points [expr {[llength $points] / 2}] end] {lindex $point 2}]
 
-    set clone [add_clock_buffer [[$driver getMaster] getName] [pin_point [$driver findITerm Y]] $input]
+    set clone [add_clock_buffer $master [pin_point [$driver findITerm Y]] $input]
     set name [$clone getName]
     set output [[$clone findITerm Y] getNet]
     foreach load $moved {
@@ -578,30 +606,35 @@ proc split_clock_nets {target_ps report parasitics} {
       $load connect $output
     }
     lappend lines [format "%s (%s): %d loads at up to %.1f ps, %d moved to %s" [$net getName] \
-      [[$driver getMaster] getName] [llength $loads] $worst [llength $moved] $name]
+      $master [llength $loads] $worst [llength $moved] $name]
     lappend records [dict create net [$net getName] clone $name input [$input getName] before $worst]
   }
   set handle [open $report w]
   puts $handle [join $lines \n]
   close $handle
-  puts "clock net splits: [dict size $offenders] nets over $target_ps ps"
+  puts "clock net splits: [dict size $offenders] nets over $target_ps ps, [llength $records] changed"
   return $records
 }
 
-# Worst load of each split's two halves and of the net in front, on the parasitics now loaded,
-# appended to the report
+# Worst load of each split's two halves and of the net in front, or of a resized gate's net, on
+# the parasitics now loaded, appended to the report
 proc report_clock_net_splits {records report parasitics} {
   set lines [list "" "After the splits, on $parasitics"]
   foreach record $records {
-    set halves {}
-    foreach net [list [dict get $record net] [dict get $record clone]_net] {
-      set net [$::block findNet $net]
-      lappend halves [tcl::mathfunc::max {*}[dict values [worst_slews [lmap load [loads_of $net] {sta_pin $load}]]]]
+    set nets [list [dict get $record net]]
+    if {[dict exists $record clone]} {
+      lappend nets [dict get $record clone]_net [dict get $record input]
     }
-    set front [$::block findNet [dict get $record input]]
-    lappend lines [format "%s: worst load %.1f ps, then %.1f and %.1f ps; net in front %s, worst load %.1f ps" \
-      [dict get $record net] [dict get $record before] {*}$halves [$front getName] \
-      [tcl::mathfunc::max {*}[dict values [worst_slews [lmap load [loads_of $front] {sta_pin $load}]]]]]
+    set worst [lmap name $nets {
+      tcl::mathfunc::max {*}[dict values [worst_slews [lmap load [loads_of [$::block findNet $name]] {sta_pin $load}]]]
+    }]
+    if {[dict exists $record clone]} {
+      lappend lines [format "%s: worst load %.1f ps, then %.1f and %.1f ps; net in front %s, worst load %.1f ps" \
+        [dict get $record net] [dict get $record before] {*}[lrange $worst 0 1] [dict get $record input] [lindex $worst 2]]
+    } else {
+      lappend lines [format "%s: worst load %.1f ps, then %.1f ps with the larger gate" [dict get $record net] \
+        [dict get $record before] [lindex $worst 0]]
+    }
   }
   set handle [open $report a]
   puts $handle [join $lines \n]

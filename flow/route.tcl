@@ -47,12 +47,13 @@ if {$step ne "detail"} {
   estimate_parasitics -global_routing
 
   # Clock pins over the target, in a session ahead of the repairs, which then time the new
-  # halves. The resizer stops on the parasitics that database edits leave in its session
-  # (EST-0104), even after a new estimate. The tree stage's estimate gave the top's landing roots,
-  # each a BUFx24 with 16 BUFx24 loads, 49 ps, and the routed level 98 ps. A split in one round
-  # leaves the nets below it for the next.
+  # halves and gates. The resizer stops on the parasitics that database edits leave in its
+  # session (EST-0104), even after a new estimate. The tree stage's estimate gave the top's
+  # landing roots, each a BUFx24 with 16 BUFx24 loads, 49 ps, and the routed level 98 ps. A mend
+  # in one round leaves the nets below it for the next, and a gate whose net a split loads again
+  # can go up another size.
   if {$step eq "clock"} {
-    for {set round 1} {$round <= 2} {incr round} {
+    for {set round 1} {$round <= 3} {incr round} {
       if {![dict size [clock_net_offenders $clock_net_target_ps]]} {
         break
       }
