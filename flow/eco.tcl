@@ -81,8 +81,28 @@ lappend summary [format "%-36s %d" before_clock_leaf_nets_over_target $leaf_nets
 set clock_nets [dict size [clock_net_offenders $clock_net_target_ps]]
 lappend summary [format "%-36s %d" before_clock_nets_over_target $clock_nets]
 
+# A macro's clock buffer, already a BUFx24, drives the macro's write and read clock pins, and at
+# the top of b1a8044 three of them read 47.6 to 47.8 ps at their own output at SS. Each one whose
+# output or loads read over the limit on the extraction gets a copy beside it for one of the pins.
+proc slow_macro_buffers {limit_ps} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_macro_* [$inst getName]]} {
+      continue
+    }
+    set loads [loads_of [[$inst findITerm Y] getNet]]
+    set pins [concat [list [sta_pin [$inst findITerm Y]]] [lmap load $loads {sta_pin $load}]]
+    if {[llength $loads] > 1 && [tcl::mathfunc::max {*}[dict values [worst_slews $pins]]] > $limit_ps} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set slow_macro_buffers [slow_macro_buffers $::longlife::max_transition_clock]
+lappend summary [format "%-36s %d" before_macro_buffers_over_limit [llength $slow_macro_buffers]]
+
 # A level that meets timing and the electrical limits keeps its routed database as it is
-if {$misses == 0 && $violators == 0 && $leaf_nets == 0 && $clock_nets == 0} {
+if {$misses == 0 && $violators == 0 && $leaf_nets == 0 && $clock_nets == 0 && ![llength $slow_macro_buffers]} {
   split_clock_leaves $clock_leaf_target_ps $report.clock_leaf.rpt "extracted parasitics (6_3_eco.routed.spef)"
   save_checkpoint 6_3_eco
   lappend summary [format "%-36s %s" eco "nothing to repair, the routed database is saved unchanged but for the renamed registers"]
@@ -122,6 +142,36 @@ global_route -start_incremental
 set clock_net_splits [split_clock_nets $clock_net_target_ps $report.clock_net.rpt \
   "extracted parasitics (6_3_eco.routed.spef)"]
 lappend summary [format "%-36s %d" clock_net_splits [llength $clock_net_splits]]
+
+# A clock gate in front of a split now drives one more BUFx24, so it goes up one size. At the top
+# of b1a8044 two ICGx2 outputs read 56 ps at SS after the splits and the route.
+set resized_gates [dict create]
+foreach split $clock_net_splits {
+  if {![dict exists $split input]} {
+    continue
+  }
+  set driver [driver_of [$block findNet [dict get $split input]]]
+  if {$driver eq "" || [dict exists $resized_gates [[$driver getInst] getName]]} {
+    continue
+  }
+  set gate [$driver getInst]
+  if {[regexp {^(ICGx\d+)_(.*)$} [[$gate getMaster] getName] -> size flavour] && [dict exists $clock_gate_upsize $size]} {
+    $gate swapMaster [[ord::get_db] findMaster [dict get $clock_gate_upsize $size]_$flavour]
+    dict set resized_gates [$gate getName] 1
+  }
+}
+lappend summary [format "%-36s %d" clock_gates_resized_in_front [dict size $resized_gates]]
+
+foreach inst $slow_macro_buffers {
+  set loads [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} \
+    [loads_of [[$inst findITerm Y] getNet]]]
+  set clone [add_clock_buffer [[$inst getMaster] getName] [pin_point [$inst findITerm Y]] [[$inst findITerm A] getNet]]
+  foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+    $load disconnect
+    $load connect [[$clone findITerm Y] getNet]
+  }
+}
+lappend summary [format "%-36s %d" macro_clock_buffer_splits [llength $slow_macro_buffers]]
 set clock_leaf_splits [split_clock_leaves $clock_leaf_target_ps $report.clock_leaf.rpt \
   "extracted parasitics (6_3_eco.routed.spef)"]
 lappend summary [format "%-36s %d" clock_leaf_buffers \
