@@ -789,7 +789,8 @@ channels:
 - The trunk runs from a root buffer beside the clock pin along the band's south edge to the
   feed's branch point above the middle of the partitions' clock pins, about 212 um for ``clk``
   (pin 94.7 um above the south edge) and 158 um for ``ring_clk``. It has a BUFx24 repeater
-  every 55 um at most. The tree builder's own repair of long clock wires had put five signal
+  every 55 um at most. The root and repeaters of the ``clk`` trunk are SLVT, since every sink of
+  both levels lies behind them, and take about 19 ps off the insertion at SS. The tree builder's own repair of long clock wires had put five signal
   buffers (BUFx4f and BUFx6f) on this path, a stage every 38 um. They are taken off after the
   tree is built, and the tree stage stops if a clock pin drives anything but its trunk's root.
 - The partitions' feed starts with a buffer at the trunk's end. Equal runs lead east and west to
@@ -900,7 +901,8 @@ estimates of the tree stage of this plan on the stitched top of dd05127.
      - 51.5 ps, the partition's own report
    * - clock transition at any pin of a clock network, at SS and FF
      - 45 ps
-     - 40 ps at the tree stage, on placement estimates
+     - 40 ps at the tree stage on placement estimates, 42 ps above the leaves at global route
+       and on the extraction
      -
      -
 
@@ -987,9 +989,21 @@ Above the leaves the tree stage holds every clock net to 40 ps in the estimate. 
 clock port's net that is over it moves towards the pin, since the SDC drives the port with a
 small buffer. A buffer's clock net that is over it gets a clone of the buffer beside it, which
 takes the loads on one side of the best cut, so that a gated clock's root reaches its far
-level-4 buffers from two drivers. A split that takes less than 1 ps off its worst load, as where
-the wire to one far load sets it, or that puts the net in front over 40 ps, is undone. The flat timing check then holds every pin of the clock
-networks, buffers and clock gates as well as sinks, to 45 ps at SS and FF on the extraction.
+level-4 buffers from two drivers. A buffer below one that splits waits for the next round, since
+its clone would load the net being halved. A split that takes less than 1 ps off its worst load,
+or that puts the net in front over 40 ps, is undone.
+
+The estimate reads low on nets whose loads are many BUFx24 inputs, where the load and not the
+wire sets the transition. One landing root with 16 such loads read 49 ps in it and 98 ps after
+routing. Global route therefore splits again, in a session ahead of its repairs, every net above
+the leaves whose worst load is over 42 ps on its parasitics: a copy of the driver beside it takes
+the loads on one side of their median, and both halves keep their level of the tree. A clock
+gate's net over 42 ps gets the next larger gate instead. The kit's ICGx2 needs about 70 ps to
+drive 11.5 fF at SS, so a gated root with two BUFx24 behind it reads 47 to 50 ps, and ICGx4
+takes that to about 30 ps. The extraction reads these pins at up to 1.06 times the global-route
+estimate, so 42 ps keeps them under the limit. The repair stage makes the same split on the extraction. The flat timing check
+then holds every pin of the clock networks, buffers and clock gates as well as sinks, to 45 ps
+at SS and FF on the extraction.
 
 Floorplan
 ---------

@@ -5,19 +5,19 @@ rss_port,bench_port_gbps_min,332.64
 rss_port,bench_uncontended_latency_max_cycles,15
 rss_port,bench_window_end_ns,17213
 rss_port,bench_window_start_ns,15213
-rss_port,cell_area_um2,3433.25
+rss_port,cell_area_um2,3434.52
 rss_port,core_area_um2,7096.38
 rss_port,die_area_um2,7842.87
 rss_port,excepted_endpoints,332
 rss_port,exceptions,26
-rss_port,hold_slack_ns,0.005788
+rss_port,hold_slack_ns,0.005542
 rss_port,max_delays_ns,1.4
 rss_port,period_ns,1
-rss_port,power_mw,21.9306
-rss_port,setup_slack_ns,0.051389
+rss_port,power_mw,21.9455
+rss_port,setup_slack_ns,0.050267
 rss_port,synth_cells,18699
 rss_port,timed_endpoints,11220
-rss_port,wire_length_um,123796
+rss_port,wire_length_um,123790
 rss_top,bench_bank_runs_backlog_after_recovery_max,0
 rss_top,bench_bank_runs_descriptors_per_cycle,1.18948
 rss_top,bench_bank_runs_flows_in_order,64
