@@ -162,6 +162,12 @@ foreach split $clock_net_splits {
 }
 lappend summary [format "%-36s %d" clock_gates_resized_in_front [dict size $resized_gates]]
 
+set clock_leaf_splits [split_clock_leaves $clock_leaf_target_ps $report.clock_leaf.rpt \
+  "extracted parasitics (6_3_eco.routed.spef)"]
+lappend summary [format "%-36s %d" clock_leaf_buffers \
+  [tcl::mathop::+ 0 {*}[lmap split $clock_leaf_splits {llength [dict get $split chain]}]]]
+
+# The macros' clock buffers after the leaf repair, which needs wire parasitics on every sink's net
 foreach inst $slow_macro_buffers {
   set loads [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} \
     [loads_of [[$inst findITerm Y] getNet]]]
@@ -172,10 +178,6 @@ foreach inst $slow_macro_buffers {
   }
 }
 lappend summary [format "%-36s %d" macro_clock_buffer_splits [llength $slow_macro_buffers]]
-set clock_leaf_splits [split_clock_leaves $clock_leaf_target_ps $report.clock_leaf.rpt \
-  "extracted parasitics (6_3_eco.routed.spef)"]
-lappend summary [format "%-36s %d" clock_leaf_buffers \
-  [tcl::mathop::+ 0 {*}[lmap split $clock_leaf_splits {llength [dict get $split chain]}]]]
 
 # Slew, capacitance and fanout in the base flavour, on extracted nets with a 10% margin, and
 # without the smallest buffers
