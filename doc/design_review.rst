@@ -473,9 +473,11 @@ its tree stage, clock stage and global route (C13 to C19).
        that the balance is made on leaves that the repair stage will keep.
      - partly. The timer refuses the limit on pins or nets (STA-0100), so the flow's repairs
        still do not apply it. The tree and clock stages count the sinks above 45 ps, the tree
-       stage holds every clock net to 40 ps in its estimate, and the own clock transition check
-       holds every clock pin, buffers and clock gates included, to 45 ps at SS and FF on the
-       extraction (partition of ee39ca4: 44.1 ps, ``runs/clock_transition.rst``)
+       stage holds every clock net to 40 ps in its estimate, global route and the repair stage
+       split every net above the leaves and resize every clock gate whose loads read over 42 ps,
+       and the own clock transition check holds every clock pin, buffers and clock gates
+       included, to 45 ps at SS and FF on the extraction (build of ab4defb: partition 43.9 ps,
+       top 44.3 ps, ``runs/clean_signoff_ab4defb.rst``)
 
 Review of the split bank pipeline
 ---------------------------------

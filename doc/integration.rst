@@ -427,7 +427,7 @@ every long-life derate. Every port is timed against its clock's edge at the bloc
 input the table gives the setup and hold requirement at the pin, as a Liberty constraint states
 it, and for an output the latest and the earliest clock to output into 4 fF.
 
-.. list-table:: rss_top, model with the parent's derates / routed block in ps (sixth top pass)
+.. list-table:: rss_top, model with the parent's derates / routed block in ps (build of ab4defb)
    :header-rows: 1
 
    * - port, figure
@@ -435,37 +435,41 @@ it, and for an output the latest and the earliest clock to output into 4 fF.
      - TT
      - FF
    * - ``rx0_tdata[0]`` setup
-     - -219.1 / -218.5
-     - -195.6 / -194.3
-     - -178.1 / -176.7
+     - -162.8 / -162.4
+     - -158.8 / -158.2
+     - -153.2 / -152.5
    * - ``rx0_tdata[0]`` hold
-     - 375.8 / 376.8
-     - 303.9 / 303.6
-     - 265.8 / 265.2
+     - 316.7 / 318.2
+     - 263.7 / 264.5
+     - 238.2 / 238.6
    * - ``qm0_ready`` setup
-     - -115.7 / -115.7
-     - -99.0 / -99.0
-     - -86.4 / -86.4
+     - -68.4 / -68.4
+     - -72.1 / -72.1
+     - -73.9 / -73.9
    * - ``qm0_desc[0]`` latest
-     - 724.8 / 725.4
-     - 536.6 / 537.2
-     - 429.5 / 430.1
+     - 733.9 / 734.6
+     - 551.7 / 552.3
+     - 449.9 / 450.4
    * - ``qm0_desc[0]`` earliest
-     - 608.4 / 609.0
-     - 451.2 / 451.8
-     - 362.0 / 362.5
+     - 615.2 / 615.7
+     - 463.9 / 464.5
+     - 378.6 / 379.2
    * - ``ring_in[47]`` setup
-     - 321.9 / 321.9
-     - 186.5 / 186.8
-     - 116.4 / 116.8
+     - 209.8 / 210.3
+     - 113.0 / 113.5
+     - 61.6 / 62.2
    * - ``ring_in[0]`` hold
-     - 292.4 / 291.7
-     - 237.2 / 236.5
-     - 204.7 / 204.2
+     - 283.4 / 285.4
+     - 229.1 / 230.2
+     - 198.7 / 199.4
+   * - ``rx0_tready`` latest
+     - 692.6 / 697.8
+     - 528.0 / 531.3
+     - 435.1 / 437.3
    * - ``ring_out_ready`` earliest
-     - 625.6 / 626.2
-     - 460.9 / 461.4
-     - 365.7 / 366.2
+     - 633.4 / 633.9
+     - 471.6 / 472.1
+     - 379.2 / 379.7
 
 .. list-table:: rss_port, model with the parent's derates / routed partition in ps (build of a87e2a7)
    :header-rows: 1
@@ -499,15 +503,14 @@ written so that the parent's cell derates give the routed figure, and each outpu
 arc, marked ``sdf_cond : "early"``, for its earliest clock to output. The models must therefore
 be timed with the long-life cell derates on the block instance, as the top's SDC does. With them
 the partition's models match the routed partition within 0.6 ps on every compared port at SS,
-TT and FF, and the top's models match the routed block within 6 ps. Read alone, an output's
-latest clock to output is 9% low and its earliest 5% high. The largest differences at the top,
-5.8 ps of setup at ``ring_in[0]`` and 5.3 ps of latest clock to output at ``rx0_tready``, both
-optimistic at SS, are on paths into or out of a partition, which the top's model sees through
-the partition's model. A chip should keep 6 ps of margin at the top's ports for them or time the
-block flat with its netlists and SPEF. Through the
-partition's models the top now reads the two flat misses within 3 ps (setup -26.5 ps at SS
-against -29.2 ps flat, hold -2.5 ps at FF against -1.1 ps), and the project's flat timing stays
-the reference for paths across the partition boundary.
+TT and FF, and the top's models match the routed block within 5.2 ps. Read alone, an output's
+latest clock to output is 9% low and its earliest 5% high. The largest difference at the top,
+5.2 ps of latest clock to output at ``rx0_tready`` at SS, optimistic, is on a path out of a
+partition, which the top's model sees through the partition's model. A chip should keep 6 ps of
+margin at the top's ports for it or time the block flat with its netlists and SPEF. Through the
+partition's models the top reads the same worst setup and hold as flat timing (0 ps at SS and
++0.2 ps at FF), and the project's flat timing stays the reference for paths across the
+partition boundary.
 The model's clock tree attributes are underated too, and they count the partitions' clock pins
 among the sinks, so the clock figures above should be used instead of them. The full tables of
 both levels are written to ``build/LEVEL/reports/views_compare.rpt``.

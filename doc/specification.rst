@@ -842,7 +842,7 @@ resistance-aware layers, left the own sinks 10.7 ps before the partitions at glo
 The budget is in late arrival at SS on the routed, extracted block timed flat, with each
 partition copy on its own parasitics, which is how the flat timing check reads it. Skew is the
 spread of the sinks' mid arrivals (early and late averaged), macros and lockup latches included.
-The release run of 667b1cd is the last routed top. The tree-stage figures are placement
+The routed column is the release run of 667b1cd. The tree-stage figures are placement
 estimates of the tree stage of this plan on the stitched top of dd05127.
 
 .. list-table:: Clock budget of ``clk`` at SS
@@ -928,7 +928,9 @@ with it the own sinks kept their place against the partitions at global route, s
 now 5 ps. Routed and extracted with that aim in the clean builds of 8537fb9 and 63d1946, ``clk`` reads
 578.9 ps of insertion and 73.7 ps of skew flat, worst of SS and FF, and ``ring_clk`` 469.1 and
 43.4 ps, so the block keeps 11.1 ps of its insertion limit and 26.3 ps of its skew limit (the
-seventh top pass read 582.1 and 78.3 ps).
+seventh top pass read 582.1 and 78.3 ps). With the SLVT trunk, the build of ab4defb reads
+548.1 ps of insertion and 67.6 ps of skew for ``clk`` and 462.7 and 48.5 ps for ``ring_clk``
+(run record Clean build of ab4defb).
 
 .. list-table:: Clock budget of ``ring_clk`` at SS
    :header-rows: 1

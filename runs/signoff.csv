@@ -42,16 +42,16 @@ rss_top,bench_skewed_recovery_cycles,1088
 rss_top,bench_uncontended_latency_max_cycles,15
 rss_top,bench_window_end_ns,17213
 rss_top,bench_window_start_ns,15213
-rss_top,cell_area_um2,11090.8
+rss_top,cell_area_um2,11275
 rss_top,core_area_um2,79686.4
 rss_top,die_area_um2,82372.5
 rss_top,excepted_endpoints,348
 rss_top,exceptions,27
-rss_top,hold_slack_ns,0.000743
+rss_top,hold_slack_ns,0.000232
 rss_top,max_delays_ns,1.6
 rss_top,period_ns,1
-rss_top,power_mw,190.027
+rss_top,power_mw,102.764
 rss_top,setup_slack_ns,0
 rss_top,synth_cells,44779
 rss_top,timed_endpoints,57816
-rss_top,wire_length_um,552062
+rss_top,wire_length_um,553988

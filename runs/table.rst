@@ -503,3 +503,47 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - 0 router violations; drc and lvs pass
      - 3,433
      - Clock transition on every clock pin
+   * - clean build of ab4defb, partition (databases of b1a8044)
+     - rss_port
+     - GDS, views, sign-off (SIGNOFF PASS, recording), every own check passes, worst clock pin
+       43.9 ps at SS
+     - +50.3 (sign-off and flat)
+     - 0
+     - +5.5 (sign-off and flat, FF)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 3,435
+     - Clean build of ab4defb
+   * - clean build of ab4defb, top, global route after its clock session and repair
+     - rss_top
+     - global route (25 clock nets split or gates resized in its clock session)
+     - -7.1 (estimate)
+     - -27
+     - +8.1 (FF, estimate)
+     - 0
+     -
+     -
+     - Clean build of ab4defb
+   * - clean build of ab4defb, top, repair stage of b1a8044 to its flat timing
+     - rss_top
+     - detailed route and repair stage (0 router violations each); flat timing passes, 11 clock
+       pins over 45 ps (worst 56.3 ps at two ICGx2 outputs and three macro buffers)
+     - 0 (after the swap stage, a borrowing lock-up latch)
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0 router violations
+     -
+     - Clean build of ab4defb
+   * - clean build of ab4defb, top, repair stage to sign-off
+     - rss_top
+     - GDS, views, sign-off (FAIL on levels alone in the recording run; then FAIL on record
+       alone, the recorded power having left out the partitions), every own check passes,
+       worst clock pin 44.3 ps at SS
+     - 0 (sign-off, a borrowing lock-up latch; +9.9 at the registers); flat 0.0
+     - 0
+     - +0.2 (sign-off and flat, FF)
+     - 0
+     - 0 router violations; sign-off's routing check 0, drc and lvs pass
+     - 11,275
+     - Clean build of ab4defb
