@@ -415,6 +415,9 @@ pending-check:
 # Both levels from a clean checkout to GDS, the project's own checks and the sign-off command at
 # each level. Every step runs even after one fails. The partition's sign-off runs while the top
 # is built, and the top's own checks beside its sign-off, since each only reads the routed level.
+# The top's sign-off starts only once the partition's has ended: its levels check and its power
+# figure read the partition's run, which is still writing when the top's backend had nothing
+# to rebuild.
 # The target fails if a step did, if an own check could not run, missed without a row in
 # signoff/pending or passed with one.
 .PHONY: signoff
@@ -427,9 +430,9 @@ signoff:
 	signoff run signoff/rss_port.toml -j $(PORT_SIGNOFF_THREADS) > build/signoff/rss_port.log 2>&1 & port=$$!; \
 	$(MAKE) --no-print-directory LEVEL=rss_top backend || { echo "make signoff: rss_top backend failed"; status=1; }; \
 	$(MAKE) --no-print-directory LEVEL=rss_top own-checks > build/signoff/rss_top.own_checks.log 2>&1 & own=$$!; \
+	wait $$port || status=1; \
 	signoff run signoff/rss_top.toml -j $(SIGNOFF_THREADS) > build/signoff/rss_top.log 2>&1 || status=1; \
 	wait $$own || echo "make signoff: rss_top own checks did not all pass"; cat build/signoff/rss_top.own_checks.log; \
-	wait $$port || status=1; \
 	for level in rss_port rss_top; do tail -1 build/signoff/$$level.log; done; \
 	$(MAKE) --no-print-directory pending-check || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s"; exit $$status
