@@ -208,8 +208,22 @@ rebuilt and faults not applicable):
 
 The top's power counts each partition copy with its own run's power, so the recording run,
 which found no partition run, had recorded the top alone. The build of 5e7d806 had recorded
-190.0 mW. The recorded row stays as the recording run wrote it, so the top has no single
-SIGNOFF PASS run on this build. The second run's figures:
+190.0 mW. A third run, with ``--record`` and the partition's run in place, was stopped with
+every other run on the machine after 2,470 s, when it had passed every check up to and
+including sdc. A fourth, the same, read SIGNOFF PASS in 3,006 s, 29 checks passed; frozen,
+antenna, rebuilt, faults and record were not applicable, the last because it wrote its 37
+figures to ``runs/signoff.csv``, the power figure now 190.546 mW. Its last lines:
+
+.. code-block:: text
+
+   PASS  routing      5 of 5 items passed, 3006 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       37 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rss_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those of the second run; the second run's report:
 
 .. code-block:: text
 
@@ -226,7 +240,7 @@ SIGNOFF PASS run on this build. The second run's figures:
    size           | 41630 cells, buffers and ties aside (at most 51000)
    die_area_um2   | 82373 (at most 82373)
    coverage       | 99.8 % lines, 99.6 % branches; mutants 27 of 30 and 18 of 20
-   power          | 190.6 mW on the run test=workload (102.8 mW recorded without the partitions)
+   power          | 190.6 mW on the run test=workload (the first run, without the partitions, had 102.8 mW)
 
 A sign-off run on the top of b1a8044 ran beside the repair stage's first run at ab4defb, whose
 router the kernel then killed for memory, and it was stopped by hand after its mutants check. It

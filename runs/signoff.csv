@@ -50,7 +50,7 @@ rss_top,exceptions,27
 rss_top,hold_slack_ns,0.000232
 rss_top,max_delays_ns,1.6
 rss_top,period_ns,1
-rss_top,power_mw,102.764
+rss_top,power_mw,190.546
 rss_top,setup_slack_ns,0
 rss_top,synth_cells,44779
 rss_top,timed_endpoints,57816

@@ -537,9 +537,8 @@ on their typical-only views and are estimates. Hold is at FF where the row says 
      - Clean build of ab4defb
    * - clean build of ab4defb, top, repair stage to sign-off
      - rss_top
-     - GDS, views, sign-off (FAIL on levels alone in the recording run; then FAIL on record
-       alone, the recorded power having left out the partitions), every own check passes,
-       worst clock pin 44.3 ps at SS
+     - GDS, views, sign-off (SIGNOFF PASS, recording, after runs that failed levels alone and
+       then record alone), every own check passes, worst clock pin 44.3 ps at SS
      - 0 (sign-off, a borrowing lock-up latch; +9.9 at the registers); flat 0.0
      - 0
      - +0.2 (sign-off and flat, FF)

@@ -12,13 +12,10 @@ for 1.0 GHz at SS (0.63 V, 100 C) with a long-life set-up: 26 SRAM macros, four 
 
 ![rss_top after routing (build of ab4defb)](runs/rss_top_ab4defb_final.png)
 
-**In the build of ab4defb every check of both levels passes: the partition reads SIGNOFF PASS,
-every own check passes at both levels (every clock pin within 45 ps at SS and FF, flat setup and
-hold met across the partition boundary, `clk` insertion 548.1 ps at SS against 590 ps), and the
-detailed routes and the top's repair stage end with 0 violations by the router's count. The top
-is not yet signed off by one run: its recording run failed levels alone, and the next run passed
-every check but record, because the first run had recorded the top's power without the
-partitions' (102.8 mW against 190.6 mW).**
+**Both levels read SIGNOFF PASS in the build of ab4defb, with every own check passing: every
+clock pin within 45 ps at SS and FF, flat setup and hold met across the partition boundary, and
+`clk` insertion 548.1 ps at SS against 590 ps. The detailed routes and the top's repair stage
+end with 0 violations by the router's count.**
 
 Release 1.0 is commit 667b1cd (`doc/release.rst`), and 63d1946 was signed off at both levels
 (`runs/clean_signoff_63d1946.rst`). Since then the crossbar's head-of-line blocking, which held
@@ -39,15 +36,16 @@ and the top's in the first (`runs/clean_signoff_ab4defb.rst`):
   the clock transition with 43.9 ps at SS on the worst clock pin and the clock trunk's share
   with 91.7%. Run again in the first clone, on its own copy of the same databases, it read
   SIGNOFF PASS with 29 checks passed and its figures matched.
-- `rss_top`: SIGNOFF FAIL on record alone (29 checks passed; frozen, antenna, rebuilt and faults
-  not applicable). Its recording run had failed levels alone (28 passed), since the partition's
-  own run on that GDS had been made in the other clone, and it recorded the top's power as
-  102.8 mW without the partitions'; with the partition's run in place the next run read
-  190.6 mW. Setup 0 ps at SS (a borrowing lock-up latch; +9.9 ps at the registers, output ports
-  +23.8 ps), hold +0.2 ps at FF, IR drop 1.26% / 0.89%, routing 0 violations, drc and lvs pass.
-  Every own check passes: flat setup 0.0 ps and hold +0.2 ps, `clk` insertion and skew
-  548.1 / 67.6 ps, clock transition 44.3 ps at SS on the worst of 31,077 clock pins, trunk share
-  92.1%, SLVT 0.6%, and the scan shift through 8 chains of 535 to 3,239 flops.
+- `rss_top`: SIGNOFF PASS in a recording run (29 checks passed; frozen, antenna, rebuilt, faults
+  and record not applicable, the last because the run wrote its figures), with the partition's
+  own run in the same clone. Two runs before it had failed levels alone (the partition's run
+  was in the other clone) and then record alone (the first had recorded the top's power,
+  102.8 mW, without the partitions'; 190.6 mW with them). Setup 0 ps at SS (a borrowing lock-up
+  latch; +9.9 ps at the registers, output ports +23.8 ps), hold +0.2 ps at FF, IR drop
+  1.26% / 0.89%, routing 0 violations, drc and lvs pass. Every own check passes: flat setup
+  0.0 ps and hold +0.2 ps, `clk` insertion and skew 548.1 / 67.6 ps, clock transition 44.3 ps
+  at SS on the worst of 31,077 clock pins, trunk share 92.1%, SLVT 0.6%, and the scan shift
+  through 8 chains of 535 to 3,239 flops.
 - Every detailed route of both levels, the top's repair stage included, ended with 0
   violations by the router's count.
 
@@ -77,7 +75,7 @@ rests on typical-only views with a 10% derate and is an estimate.
 | clock trunk on M5-M6 / M6-M7 | at least 90% of length | partition 91.7% of 1,983.6 um; top 92.1% of 24,425.4 um on M6 and M7 | trunk check, build of ab4defb (`runs/clean_signoff_ab4defb.rst`) |
 | static IR drop | 1.5% per level | partition 0.45% VDD, 0.69% VSS; top 1.26% VDD, 0.89% VSS | sign-off's ir check, build of ab4defb (`runs/clean_signoff_ab4defb.rst`) |
 | routing | no violation | 0 by the router's count after each level's detailed route and the top's repair stage; sign-off's routing check 0, drc and lvs pass at both levels | route summaries and sign-off, build of ab4defb (`runs/clean_signoff_ab4defb.rst`) |
-| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (28 passed in its recording run, 29 with its figures matched); rss_top SIGNOFF FAIL on record alone (29 passed; the power figure of its recording run left out the partitions), after a recording run that failed levels alone (open) | sign-off, build of ab4defb (`runs/clean_signoff_ab4defb.rst`) |
+| sign-off | SIGNOFF PASS at both levels | rss_port SIGNOFF PASS (28 passed in its recording run, 29 with its figures matched); rss_top SIGNOFF PASS (29 passed in its recording run) | sign-off, build of ab4defb (`runs/clean_signoff_ab4defb.rst`) |
 
 Sizes in the requirements are estimates. The locked `cells` value of each level is the bound for
 sign-off's size check and stands at twice the estimate on purpose, because synthesis settings
@@ -95,17 +93,11 @@ checks its own throughput, order and latency figures, and `skewed_spray`, which 
 under runs of 16 and of four frames of one bank on every port in step), coverage (100% of lines
 and 99.5% of branches in the partition, 99.8% and 99.6% at the top), mutants (each survivor read
 in `runs/verification.rst`), the constraints of both levels and modes, the design reviews of the
-mends (`doc/design_review.rst`, X1 to X8 and Q1 to Q10), the layout and own checks of both
-levels and the partition's sign-off in the build of ab4defb. `make ci` passes on a clean clone of ab4defb (979 s, beside a sign-off run); the commits after it change only documents and records.
+mends (`doc/design_review.rst`, X1 to X8 and Q1 to Q10), and the layout, own checks and sign-off
+of both levels in the build of ab4defb. `make ci` passes on a clean clone of ab4defb (979 s, beside a sign-off run); the commits after it change only documents and records.
 
 Open:
 
-- The top has no single SIGNOFF PASS run on the build of ab4defb. Its recording run failed
-  levels alone, because the partition's own sign-off run on that GDS had been made in the other
-  clone, and it recorded the top's power as 102.8 mW without the partitions'. After the
-  partition's run in the same clone, the next run passed levels and every other check but
-  record, whose power figure read 190.6 mW against the 102.8 mW recorded. The recorded power
-  row must be written again by a recording run with the partition's run in place.
 - The top's hold at FF is +0.2 ps after the swap stage, in the flat timing and in sign-off's
   timing by the partitions' views alike, and its setup at SS rests on a borrowing lock-up latch
   (+9.9 ps at the registers). The repair stage repairs hold with 10 ps in hand, but its route of
