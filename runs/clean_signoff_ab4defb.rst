@@ -253,6 +253,26 @@ loop in the first clone): the model with the parent's derates matches the routed
 SS (692.6 ps against 697.8 ps). The table is in the integration notes (Timing models against the
 routed block).
 
+``make signoff`` as one command
+-------------------------------
+
+``make signoff`` of 0ad11e6, run in the first clone with ``PORT_SIGNOFF_THREADS=12
+SIGNOFF_THREADS=12`` on the built databases of ab4defb (the commits between change no stage's
+inputs, so no stage ran again), printed none of its failure lines and ended after 4,763 s; its
+exit status was not kept. The partition's sign-off took about 11 minutes and the top's, which
+now waits for it, about 54 minutes, with the top's own checks beside it. Its lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS rss_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rss_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own checks: PASS
+   make signoff: 4763 s
+
+Neither run recorded, so each compared its figures with ``runs/signoff.csv``: record passed 21
+of 21 at the partition and 39 of 39 at the top. Every own check of both levels read PASS with
+the figures above.
+
 What was not run
 ----------------
 
@@ -262,6 +282,5 @@ What was not run
   top stopped after its clock stage, byte for byte the same as the first clone's.
 - The 18 router violations of the top's repair stage at 5e7d806 were not studied further: that
   database is gone, and this build's repair stage routed clean.
-- ``make signoff`` was not run as one command. Its steps ran one by one in the two clones, and
-  ``make pending-check`` ran in the first with the partition's verdicts of the clean clone,
-  whose partition databases are the same.
+- ``make signoff`` did not build either level from an empty build folder: it ran in the first
+  clone once every stage was built, so its backend steps had nothing to rebuild.

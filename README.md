@@ -94,7 +94,9 @@ under runs of 16 and of four frames of one bank on every port in step), coverage
 and 99.5% of branches in the partition, 99.8% and 99.6% at the top), mutants (each survivor read
 in `runs/verification.rst`), the constraints of both levels and modes, the design reviews of the
 mends (`doc/design_review.rst`, X1 to X8 and Q1 to Q10), and the layout, own checks and sign-off
-of both levels in the build of ab4defb. `make ci` passes on a clean clone of ab4defb (979 s, beside a sign-off run); the commits after it change only documents and records.
+of both levels in the build of ab4defb. `make signoff` of 0ad11e6 on that build's databases,
+with no stage to rebuild, read SIGNOFF PASS at both levels and own checks PASS in 4,763 s. `make
+ci` passes on a clean clone of 0ad11e6 (938 s, beside that run).
 
 Open:
 
